@@ -1,0 +1,183 @@
+Design review
+=============
+
+The plan of Blackcap-RMS was reviewed before design work against the
+requirements alone. Each finding below is a case that was worked through the
+plan and failed. The fixes are part of :doc:`plan` and :doc:`interface`. A
+second review covered the later changes to the ready rule, scan and pair
+selection (rows A to C).
+
+The test column names the bench run (``+test=NAME``) or the flow run that you
+run to check the fix. The status is ``written`` when that test exists in the
+bench and its cases, and ``open`` when it does not exist yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 36 12 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Test
+     - Status
+   * - DR-1
+     - An event with no pair (an empty inner layer, say) issues no seed. Its
+       slot is never freed and no record is sent, so after eight such events
+       every ``hit_L_ready`` stays low.
+     - serious
+     - An event with no kept pair issues one close token, and the last seed or
+       token carries ``last`` (plan, Seed generation). The slot is freed when it
+       has read its row (plan, Event control). The record is sent when it leaves
+       the engines (plan, Reduction).
+     - dr_cases
+     - written
+   * - DR-2
+     - A reused slot still holds outer hits of an event eight tags back in the
+       same bin, and the engines evaluate them as hits of the new event.
+     - serious
+     - The row occupancy is read with the row and gates each engine through the
+       slot-valid mask. Freeing a slot clears the occupancy of its 32 rows
+       (plan, Hit ingest, Event control, Triplet engines).
+     - dr_cases
+     - written
+   * - DR-3
+     - 56 inner and 48 middle hits without a partner come before 128 pairs.
+       Searching for pairs after the event has closed puts the record near
+       T+202 and the event interval near 184 cycles.
+     - serious
+     - The pair search computes the range of partner inner hits for each middle
+       hit while the hits arrive, so only the issue is left after the event
+       closes (plan, Pair search).
+     - saturated, workload
+     - written
+   * - DR-4
+     - Two 128-pair events 64 cycles apart. The second record leaves about 214
+       cycles after its last hit, and a burst of eight events reaches about
+       1,000 cycles.
+     - serious
+     - A closing word is accepted only when no event is pending, and the
+       formatter holds it until then (plan, Closing words and the ready rule,
+       Decision latency).
+     - saturated; every run prints ``decision_latency``
+     - written
+   * - DR-5
+     - The outer layer loses tag 17, and from then on every event pairs the
+       inner and middle hits of one event with the outer hits of the next. A
+       ``trig_rst_n`` in mid-event has the same effect.
+     - serious
+     - Each layer keeps its own event queue. Head tags are compared modulo 64
+       and the oldest is retired with a mismatch record. After
+       ``trig_rst_n`` each ingest discards words up to its first closing word
+       (plan, Hit ingest, Event control; interface, Where requests meet).
+     - dr_cases, trig_reset
+     - written
+   * - DR-6
+     - A ring reset during a table write that waits for the generator lets the
+       old acknowledge complete the next request. Held fields that reset change
+       under a live request. With ``trig_rst_n`` alone the ring still accepts
+       frames. Back-to-back frames overrun the held fields.
+     - serious
+     - The held fields have no reset. The trigger side copies them when the
+       synchronized request rises and commits only while it is high. After its
+       reset the ring side waits for the acknowledge to be low two cycles.
+       Frames leave with done clear while the trigger domain is seen in reset
+       and when they find the node busy (plan, Resets; interface, Configuration
+       ring, Where requests meet, Reset lengths).
+     - config_table, trig_reset, ring_reset, both_reset
+     - written
+   * - DR-7
+     - In scan shift the reset synchronizers on the chains assert the domain
+       resets, and the macros read and write at random from scanned enables.
+     - serious
+     - For the whole scan test each ``bc_reset_sync`` passes its reset port
+       through and every macro is disabled (plan, Scan), now selected by
+       ``scan_mode`` (row B).
+     - chain flush on the final netlist; scan_capture
+     - open
+   * - DR-8
+     - At 6 engines the strip is about 2,938 um wide, but four outer macros in
+       one row with their gaps need 2,991 um.
+     - serious
+     - The outer macros are stacked in facing pairs at the two ends, and the
+       other three macros sit in the north centre (plan, Floorplan). The
+       floorplan stops with an error when the macros do not fit.
+     - floorplan fit check at the first synthesis and at RTL freeze, seen to
+       fail once on a narrow core
+     - open
+   * - DR-9
+     - With one broadcast stage every engine pairs seed n with the row of seed
+       n-1, and a test of latency alone still passes.
+     - serious
+     - The broadcast has two register stages, in line with the row read and
+       capture (plan, Engine pipeline).
+     - dr_cases
+     - written
+   * - DR-10
+     - At 6 engines a seed cannot rotate over the engines in one cycle. Two
+       cycles a seed give an interval of about 264 cycles and lose the latency
+       at 128 pairs.
+     - serious
+     - Below 8 engines each seed issues over two cycles, and the count is
+       chosen from the first synthesis (plan, Engine count).
+     - synthesis at 6, 7 and 8 engines with the cell counts in the plan
+     - open
+   * - DR-11
+     - ``hit_L_ready`` falls without a clock edge when ``trig_rst_n`` asserts,
+       so the formatter may count a word as sent that the block never captured.
+     - lesser
+     - A word transfers only at an edge where ``ready`` was high before it. A
+       word offered across the reset is offered again (interface, Hit
+       channels).
+     - trig_reset
+     - written
+   * - DR-12
+     - An asynchronous reset of the registers that drive the correction table,
+       during a write, can leave a corrupted entry.
+     - lesser
+     - The registers that drive the table inputs are cleared synchronously, so
+       a write is done whole or not at all (plan, Resets).
+     - trig_reset, both_reset
+     - written
+   * - DR-13
+     - A ``last`` word that arrives as the 65th hit is dropped, and its event
+       never closes.
+     - lesser
+     - A closing word closes the event even when its hit is dropped (plan, Hit
+       ingest).
+     - dr_cases, overflow
+     - written
+   * - DR-14
+     - The 512-word read paths keep about 1.35 ns of the planned 1.5 ns at the
+       slow corner with a scan flip-flop's setup.
+     - lesser
+     - None needed, since the margin stays positive. The reading logic sits
+       beside the macros in the north centre (plan, Floorplan).
+     - sign-off timing at the slow corner
+     - open
+   * - A
+     - Holding back only the closing word cannot give ``ready`` from a register
+       and still accept one event every 136 cycles.
+     - serious
+     - ``hit_L_ready`` is a register, and each channel runs at one word a cycle
+       while no event is pending and two cycles a word while one is (plan,
+       Closing words and the ready rule).
+     - workload, saturated
+     - written
+   * - B
+     - Scan capture can reset the whole trigger domain, because the reset
+       bypass followed ``scan_en`` and was off in capture.
+     - serious
+     - The static ``scan_mode`` port selects the bypass of every
+       ``bc_reset_sync`` and disables the macros for the whole scan test
+       (plan, Scan; interface, Ports).
+     - scan_capture
+     - open
+   * - C
+     - More than 128 pairs in one event. Which 128 were kept depended on the
+       order in which the layers' hits arrived.
+     - serious
+     - The kept pairs are the first 128 in the order of middle index, then
+       inner index, whatever the arrival timing (plan, Which pairs are kept).
+     - overflow
+     - written

@@ -1,0 +1,357 @@
+Blackcap-RMS design plan
+========================
+
+Blackcap-RMS selects soft-recoil electrons in one sector of a recoil tracker.
+It takes the hits of three tracker layers, forms inner-middle seed pairs,
+extends each pair to the outer layer, and tests every triplet for a
+low-momentum track. One 40-bit decision record leaves the block for every
+event. The block is the level ``blackcap_rms``, hardened flat on IHP SG13G2
+with seven SRAM macros. The trigger clock ``trig_clk`` runs at 115 MHz
+(8.70 ns). The configuration ring runs on ``ring_clk`` at 20 MHz.
+
+The ports, the ring registers and what is seen at them are in
+:doc:`interface`. This document gives the function, the arithmetic bit by
+bit, the pipelines and their cycle budgets, the floorplan, the clocks, the
+resets and scan.
+
+Data flow
+---------
+
+Hits enter on three valid/ready channels, one for each layer (``inner``,
+``middle``, ``outer``). Inner and middle hits are written to one two-port
+512x16 buffer each. Outer hits are written to four two-port 256x32 macros
+that are read as one 128-bit row of eight hit slots. While the hits of an
+event arrive, the seed generator finds the range of inner hits that pairs
+with each middle hit. When all three layers have closed the event, the
+generator issues one seed a cycle. Each seed reads the correction table and
+one outer row. The broadcast carries the seed to eight triplet engines, and
+each engine takes one slot of the row. The reduction combines the flags of
+an event and sends the record.
+
+.. code-block:: text
+
+   hit_inner ->  ingest -> inner buffer  ---\
+   hit_middle -> ingest -> middle buffer ----> seed generator -> broadcast -> engines 0..7 -> reduction -> dec_record
+                    \-> pair search ----/        |      \                     ^
+   hit_outer ->  ingest -> outer bank (4 macros) <-------- row read ---> row path
+   ring_in -> ring node ==handshake==> configuration registers, correction table
+
+Units
+-----
+
+======================  ==============================================================
+module                  content
+======================  ==============================================================
+``bc_hit_ingest``       port register, ready, empty and last handling, hit count,
+                        overflow, write into the buffer (one for each layer)
+``bc_event_ctrl``       per-layer event queues, tag comparison, event start, retirement,
+                        slot release
+``bc_pair_search``      ranges of partner inner hits for each middle hit, during arrival
+``bc_seed_gen``         pair issue, buffer reads, extrapolation, bend bin, table read,
+                        seed issue register, close tokens
+``bc_outer_bank``       four outer macros, row occupancy, outer writes, row read port
+``bc_row_path``         row capture at the macros, slot-valid mask, transport
+``bc_bcast``            seed transport to the engines in two register stages
+``bc_engine``           triplet arithmetic and flag (``NUM_ENGINES`` copies)
+``bc_reduce``           OR, count, best curvature, decision record
+``bc_ring_node``        byte-wide ring node on ``ring_clk``
+``bc_cdc_handshake``    four-phase request and acknowledge between the clocks
+``bc_cfg_regs``         configuration and status registers, correction table access
+``bc_sram_*``,          wrappers of the kit macros, the clock gate and the
+``bc_clock_gate``,      synchronizers; no other module instantiates a kit cell
+``bc_sync``,
+``bc_reset_sync``
+======================  ==============================================================
+
+Hit ingest
+----------
+
+A hit word has the fields of :doc:`interface`. A word with ``empty`` set
+carries no hit. A word with ``last`` or ``empty`` set is a closing word: it
+closes the event on its layer. A word with neither bit set is a hit word.
+
+Each layer keeps its own queue of events. The event slot of an event is the
+low three bits of its tag. A layer's first word of an event opens the event
+in slot ``tag[2:0]`` of that layer. If that slot is still in use by an
+older event of the layer, the word waits (``ready`` low) until the slot is
+free. Hits of an open event are written in arrival order. The first 64 hit
+words of an event on a layer are kept; the 65th and later hit words are
+dropped and set the layer's hit overflow bit of the event. A closing word
+closes the event even when its own hit is dropped (DR-13). A closing word
+with ``empty`` clear and ``last`` set carries a hit, which is handled like any
+other hit word before the event closes.
+
+Inner and middle hits are written to address ``{slot[2:0], index[5:0]}`` of
+their buffer, where ``index`` is the hit's order in the event (0 to 63).
+
+Outer hits go to the row ``{slot[2:0], bin[4:0]}`` of the outer bank, where
+``bin`` is ``position[11:7]`` (128 half-strips, 64 strips, a bin). A row holds
+eight hit slots of 16 bits. Macro ``k`` holds slots ``2k`` (bits 15:0) and
+``2k+1`` (bits 31:16). The occupancy of the row (0 to 8) is kept in flip-flops
+and gives the slot of the next write. The ninth and later hits of a row are
+dropped and set the event's row overflow bit. A dropped row hit still counts
+towards the layer's 64 hits.
+
+After ``trig_rst_n`` is released, each ingest discards every word up to and
+including the first closing word (DR-5). The discarded words are accepted
+(``ready`` high) but have no effect.
+
+Event control
+-------------
+
+An event is complete when the head (the oldest open or closed event) of each
+of the three layer queues is closed. Event control then compares the three
+head tags.
+
+* If the three tags are equal, the event starts: the seed generator issues
+  its seeds.
+* Otherwise the oldest tag is retired. Tag ``a`` is older than tag ``b`` when
+  ``(b - a) mod 64`` lies in 1 to 32. The oldest tag is the head tag that is
+  older than or equal to each of the other head tags; where two tags are
+  exactly 32 apart, each counts as older, and the first of inner, middle and
+  outer is taken. If no head tag is older than or equal to the others (three
+  tags spread round the circle), the inner head's tag is taken. Every
+  head with the oldest tag is removed from its queue, its slot is freed, and
+  one record is sent for it: tag, mismatch bit set, no flag, count 0,
+  curvature 0, and the overflow bits of the removed heads. Then the heads are
+  compared again.
+
+Records leave in the order in which events start or are retired.
+
+An event's slot in each layer is freed when its last seed or close token has
+read its outer row (cycle 1 of the engine path), DR-1. A retired head is
+freed at once. Freeing an outer slot clears the occupancy of its 32 rows.
+
+Closing words and the ready rule (DR-4)
+---------------------------------------
+
+The generator is busy from the cycle an event starts until its last seed or
+close token has issued. An event is pending from the cycle it completes
+until its last seed or close token has issued, or until it is retired. A
+closing word is accepted only when no event is pending. To keep this exact without a combinational path from
+``hit_L_data`` to ``hit_L_ready``, ``hit_L_ready`` is a register, and the
+block runs each channel in one of two rates:
+
+* No event pending: ``ready`` stays high while the layer can accept a word,
+  one word a cycle.
+* An event pending: ``ready`` rises only in the cycle after a valid word has
+  been seen and found to be a hit word, and falls after each transfer. Each
+  word takes two cycles, so 64 words take 128 cycles. A closing word is held
+  until no event is pending.
+
+The formatter must hold ``valid`` and the word until ``ready``. While an
+event is pending every closing word is held, also one that would complete
+nothing, because no later word of that layer can complete an event before it.
+An event that completes in cycle t makes the rate of every channel two cycles
+a word from cycle t+1 on.
+
+The first word of an event needs a check of its tag: its slot must be free,
+and the pair search must admit the tag (inner and middle layers). So after
+each closing word ``ready`` is low for at least one cycle, and the next word
+is accepted only in a cycle after it has been seen and found acceptable.
+This costs one cycle an event on each layer.
+
+At one event every 136 cycles this loses no throughput: the pending event
+issues for at most 128 cycles, while the next event's 64 words arrive at two
+cycles a word.
+
+Pair search (DR-3)
+------------------
+
+A pair is an inner hit ``i`` and a middle hit ``m`` of one event with
+
+``PAIR_LO <= d <= PAIR_HI``, where ``d = pos_m - pos_i``
+
+(signed, 13 bits; the registers are signed 13-bit). Hits arrive in strip
+order, so the partners of middle hit ``m`` form one range of inner indices,
+``first_m`` (the number of inner hits with ``pos_i < pos_m - PAIR_HI``) up to
+``last_m`` (the number of inner hits with ``pos_i <= pos_m - PAIR_LO``),
+``last_m`` excluded.
+
+``bc_pair_search`` computes both bounds while the hits arrive. It keeps the
+positions of the arriving event's inner and middle hits in flip-flops. When
+a middle hit arrives, it compares its bounds with every inner position held
+so far. When an inner hit arrives, it compares it with every pending middle
+bound. A bound is final once an inner hit at or beyond it has arrived, or
+the inner layer has closed the event. Every bound is final within two cycles
+of the event's last word. The ranges go to one of two range tables; the
+other holds the ranges of the event being issued.
+
+The search serves one inner and middle event at a time, identified by tag.
+A layer whose first word of an event has an older tag than the search's
+open tag bypasses the search (its event will be retired). A layer whose
+first word has a newer tag waits until the search has closed its open tag.
+The search closes its tag when both layers have closed it, or when one has
+closed it and the other shows a newer tag (that layer has lost the event).
+
+Which pairs are kept
+--------------------
+
+The kept pairs are the first 128 in the order of middle index, then inner
+index, whatever the arrival timing of the layers. More than 128 pairs set the
+event's pair overflow bit, and the rest are dropped. The order is fixed by
+the ranges, so an event with each layer arriving first gives the same
+record.
+
+Seed generation
+---------------
+
+For each kept pair the generator reads the inner and middle hits from their
+buffers and computes, with ``d = pos_m - pos_i``:
+
+* bend bin: ``b = (d - PAIR_LO) >> BEND_SHIFT``, limited to 31
+  (``d - PAIR_LO`` is 0 or more inside the window);
+* predicted outer position: ``p = pos_m + d + EXT_OFFSET``, limited to 0 to
+  4095 (``EXT_OFFSET`` is signed, 8 bits);
+* outer bin: ``p[11:7]``;
+* table address: ``{b[4:0], seg_m[3:0]}``.
+
+The table entry gives the factor ``f`` (bits 15:0, Q1.15, signed) and the
+sagitta offset ``o`` (bits 31:16, signed). The seed issue register (cycle 0 of
+the engine path) holds ``pos_i``, ``pos_m``, ``f``, ``o``, the outer row address
+and the event's tag and status. An event with no kept pair issues one close
+token, which reads the outer row of bin 0 and flags nothing. The last seed
+or the token of an event carries ``last``.
+
+Triplet engines
+---------------
+
+Engine ``j`` takes slot ``j`` of the row. It is evaluated only when slot ``j``
+holds a hit of this event (slot-valid mask from the occupancy, DR-2). With
+``pos_o`` the outer hit's position, all values two's complement:
+
+1. sagitta ``s = pos_i + pos_o - 2 pos_m`` (14 bits signed);
+2. ``r = s - o`` (17 bits signed);
+3. window: ``w = (|r| <= SAG_WINDOW)``;
+4. ``rs`` = ``r`` limited to -32768 to 32767;
+5. product ``q = rs * f`` (32 bits signed, 15 fraction bits);
+6. rounding to nearest, ties away from zero:
+   ``c = (q + 16384) >>> 15`` for ``q >= 0`` and ``c = (q + 16383) >>> 15`` for
+   ``q < 0``, limited to -32768 to 32767;
+7. geometric scale ``k = (c * 625) >>> 10`` (an arithmetic shift, so truncated
+   towards minus infinity), which always fits 16 bits;
+8. flag: ``valid and slot valid and w and |k| >= CURV_THRESHOLD``.
+
+The geometric scale 625/1024 = 0.6104 is one constant. It is built as a
+canonical-signed-digit sum, ``625 c = (c << 9) + (c << 7) - (c << 4) + c``, by
+shift and add, as in section V, "Canonical Signed Digit Multiplier", of
+"FPGA Implementation of Low Power and High Speed Radix 2^5 FFT Parallel
+Processing Architecture".
+
+Reduction
+---------
+
+For each event the reduction forms the OR of all flags, their count, and the
+best curvature: the ``k`` of the flagged triplet with the largest ``|k|``. On a
+tie the earlier seed wins, then the lower outer slot (at fewer than 8
+engines, engine ``j`` holds slot ``N + j`` in the second phase). An event with no flag
+reports count 0 and curvature 0. The record is sent when the event's last
+seed or close token leaves the engines.
+
+Engine count
+------------
+
+``NUM_ENGINES`` in ``bc_pkg`` is 6 to 8. At 8 each seed issues in one cycle.
+Below 8 each seed issues over two cycles: engine ``j`` takes slot ``j`` in the
+first and slot ``N + j`` in the second (engines ``j >= 8 - N`` idle in the
+second). The number is chosen after the first synthesis (DR-10); the cell
+counts are in the section Size.
+
+Engine pipeline
+---------------
+
+Every seed takes exactly nine cycles from its issue to its flag.
+
+=====  ==============================================================
+cycle  stage (engine register prefix)
+=====  ==============================================================
+0      seed issue register in the generator; outer row address
+1      macros read; broadcast stage A
+2      row and slot-valid mask captured at the macros; broadcast stage B
+3      engine input register (``s3_``)
+4      sagitta minus offset (``s4_``)
+5      window check; partial products (``s5_``)
+6      product final add (``s6_``)
+7      rounding to 16 bits (``s7_``)
+8      geometric scale (``s8_``)
+9      threshold compare, flag register (``s9_``)
+=====  ==============================================================
+
+Decision latency
+----------------
+
+T is the rising edge at which the event's last closing word transfers.
+Counted from T: completion is seen at T+2; the first seed issues by T+11;
+the 128th seed issues 127 cycles later; the flag follows nine cycles after
+it; the reduction and the output register take two. The record leaves by
+T+150 for every event within the limits (64 hits a layer, 128 pairs) that is
+not retired, whatever the arrival pattern. The bench prints the largest
+latency of each run as ``FIGURE decision_latency``.
+
+Clocks
+------
+
+``trig_clk`` clocks all datapath logic and the seven macros. ``ring_clk``
+clocks only the ring node and its side of the handshake. The two clocks are
+asynchronous. Clock gates (``sg13g2_slgcp_1`` behind ``bc_clock_gate``, test
+enable from ``scan_en``) sit on the pipeline registers of each engine (enable:
+a seed is in the engine) and on the write-side registers of each buffer
+bank (enable: a word is being written).
+
+Resets
+------
+
+``trig_rst_n`` and ``ring_rst_n`` are active low, asserted asynchronously and
+released through a two-flop ``bc_reset_sync`` in their own domain.
+
+``trig_rst_n`` alone clears the trigger domain: ingest, event queues, search,
+generator, engines, reduction, configuration registers (to their reset
+values) and the trigger side of the handshake. The correction table keeps its
+contents. While it is asserted and for two cycles after its release,
+``hit_L_ready`` is low and ``dec_valid`` is low. A ring frame that arrives
+while the ring domain sees the trigger domain in reset is forwarded with its
+done bit clear. Minimum length: 20 ``trig_clk`` cycles (174 ns), which covers
+three ``ring_clk`` cycles, so the ring side's synchronizer sees it.
+
+``ring_rst_n`` alone clears the ring node and the ring side of the handshake.
+A request in flight is dropped; the trigger side commits an operation only
+while the request is still high, so a write is either done whole or not at
+all. After its release the node waits until the acknowledge has been low for
+two ring cycles before it takes a frame. Minimum length: 3 ``ring_clk`` cycles
+(150 ns).
+
+Both together clear both domains. The registers that drive the correction
+table's inputs are cleared synchronously, so an asynchronous reset never
+changes them during a write (DR-12).
+
+Scan
+----
+
+Full scan: eight chains on ``trig_clk`` (``scan_in[7:0]``, ``scan_out[7:0]``)
+and one on ``ring_clk`` (``scan_in[8]``, ``scan_out[8]``), stitched by location.
+No chain crosses a clock domain or ends on a synchronizer's first stage.
+``scan_mode`` is held high for the whole scan test (load, capture, unload).
+It makes each ``bc_reset_sync`` pass its reset port straight through, so the
+tester controls the resets in capture too, and it keeps every macro disabled.
+``scan_en`` selects shifting and the clock gates' test enable. In shift mode
+both clocks run at 25 MHz.
+
+Floorplan
+---------
+
+The block is a strip of 4:1 aspect ratio between the strip hit formatter to
+its north and the trigger merger to its south. The core area is the
+standard-cell area after scan insertion plus the macro area, over 0.52.
+The macros sit along the north edge. The outer macros are stacked in facing
+pairs at the two ends (O0 over O1 at the west, O2 over O3 at the east, about
+80 um pin channels between them); the inner buffer, the middle buffer and the
+correction table sit in the north centre with about 50 um between them.
+Engines 0 to 3 sit under the west stack and 4 to 7 under the east stack;
+ingest, event control, search, generator, configuration and reduction sit in
+the centre. Hit pins are on the north edge, the decision record on the south
+edge, and the clocks, resets, ring and scan on the west edge. The figures
+of the outline are given in the README once synthesis has fixed them.
+
+Power: Metal1 rails, TopMetal1 vertical and TopMetal2 horizontal straps, and
+Metal5 straps over the macros across their Metal4 supply pins. Signals use
+Metal1 to Metal5. The static IR drop limit is 3% of the supply.
