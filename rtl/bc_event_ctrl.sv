@@ -1,0 +1,218 @@
+// Event control
+
+module bc_event_ctrl
+#(
+  parameter int NUM_ENGINES = bc_pkg::NUM_ENGINES
+) (
+  input  logic           clk,
+  input  logic           rst_n,
+  input  logic [2:0]     closing_transfer,
+  input  logic [2:0]     first_accept,
+  input  logic [2:0][2:0] first_slot,
+  input  logic [2:0]     port_open,
+  input  logic [2:0]     port_close,
+  input  logic [2:0][5:0] port_tag,
+  input  logic [2:0]     port_hit_overflow,
+  input  logic           port_row_overflow,
+  output logic [2:0][7:0] slot_busy,
+  output logic           pending_next,
+  output logic           start_valid,
+  output logic [5:0]     start_tag,
+  output logic [3:0]     start_status,
+  output logic           retire_valid,
+  output logic [5:0]     retire_tag,
+  output logic [5:0]     retire_status,
+  output logic           retire_now,
+  output logic [5:0]     oldest_tag,
+  input  logic           finish_now,
+  // the release takes valid, last, tag and status
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  bc_pkg::seed_t  issue_seed,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [7:0]     clear_slots
+);
+
+  import bc_pkg::*;
+
+  localparam int LAYERS = 3;
+  localparam int INNER = 0;
+  localparam int MIDDLE = 1;
+  localparam int OUTER = 2;
+  localparam int DEPTH = 8;
+
+  // wait one cycle after each decision below eight engines
+  localparam logic SPACED = NUM_ENGINES < ROW_SLOTS;
+
+  // tag a is older than or equal to tag b
+  function automatic logic tag_not_newer(input logic [5:0] a, input logic [5:0] b);
+    logic [5:0] distance;
+    distance = b - a;
+    return distance <= 6'd32;
+  endfunction
+
+  // decision state
+  logic issuing;
+  logic decided_last;
+
+  // this cycle
+  logic [LAYERS-1:0][5:0] head_tag;
+  logic [LAYERS-1:0]      head_hit_overflow;
+  logic [LAYERS-1:0]      head_row_overflow;
+  logic [LAYERS-1:0]      head_closed;
+  logic [LAYERS-1:0]      closed_soon;
+  logic [LAYERS-1:0]      remove;
+  logic [LAYERS-1:0][7:0] accept_slots;
+  logic [LAYERS-1:0][7:0] retire_slots;
+  logic [7:0]             release_slots;
+  logic                   heads_complete;
+  logic                   tags_equal;
+  logic                   decide;
+  logic                   start_now;
+  logic                   inner_oldest;
+  logic                   middle_oldest;
+  logic                   outer_oldest;
+  logic                   release_now;
+
+  // queues, one per layer
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_queue
+    logic [5:0] entry_tag [DEPTH];
+    logic       entry_closed [DEPTH];
+    logic       entry_hit_overflow [DEPTH];
+    logic       entry_row_overflow [DEPTH];
+    logic [3:0] write_pointer;
+    logic [3:0] read_pointer;
+    logic [2:0] tail;
+    logic       row_overflow;
+
+    // advance the pointers
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        write_pointer <= 4'd0;
+        read_pointer <= 4'd0;
+      end else begin
+        if (port_open[layer]) begin
+          write_pointer <= write_pointer + 4'd1;
+        end
+        if (remove[layer]) begin
+          read_pointer <= read_pointer + 4'd1;
+        end
+      end
+    end
+
+    // open an entry at the tail, or close the last one
+    assign tail = write_pointer[2:0] - 3'd1;
+    assign row_overflow = (layer == OUTER) & port_row_overflow;
+
+    always_ff @(posedge clk) begin
+      if (port_open[layer]) begin
+        entry_tag[write_pointer[2:0]] <= port_tag[layer];
+        entry_closed[write_pointer[2:0]] <= port_close[layer];
+        entry_hit_overflow[write_pointer[2:0]] <= port_hit_overflow[layer];
+        entry_row_overflow[write_pointer[2:0]] <= row_overflow;
+      end else if (port_close[layer]) begin
+        entry_closed[tail] <= 1'b1;
+        entry_hit_overflow[tail] <= port_hit_overflow[layer];
+        entry_row_overflow[tail] <= row_overflow;
+      end
+    end
+
+    // read the head
+    assign head_tag[layer] = entry_tag[read_pointer[2:0]];
+    assign head_hit_overflow[layer] = entry_hit_overflow[read_pointer[2:0]];
+    assign head_row_overflow[layer] = entry_row_overflow[read_pointer[2:0]];
+    assign head_closed[layer] = (write_pointer != read_pointer) & entry_closed[read_pointer[2:0]];
+    assign closed_soon[layer] = head_closed[layer] | port_close[layer] | closing_transfer[layer];
+  end
+
+  // decide on complete heads
+  assign heads_complete = &head_closed;
+  assign tags_equal = (head_tag[INNER] == head_tag[MIDDLE]) & (head_tag[MIDDLE] == head_tag[OUTER]);
+  assign decide = heads_complete & ~issuing & ~(SPACED & decided_last);
+  assign start_now = decide & tags_equal;
+  assign retire_now = decide & ~tags_equal;
+
+  // find the oldest head tag
+  // With no oldest tag (tags spread round the circle) the inner tag is taken.
+  assign inner_oldest = tag_not_newer(head_tag[INNER], head_tag[MIDDLE]) & tag_not_newer(head_tag[INNER], head_tag[OUTER]);
+  assign middle_oldest = tag_not_newer(head_tag[MIDDLE], head_tag[INNER]) & tag_not_newer(head_tag[MIDDLE], head_tag[OUTER]);
+  assign outer_oldest = tag_not_newer(head_tag[OUTER], head_tag[INNER]) & tag_not_newer(head_tag[OUTER], head_tag[MIDDLE]);
+
+  always_comb begin
+    if (inner_oldest) begin
+      oldest_tag = head_tag[INNER];
+    end else if (middle_oldest) begin
+      oldest_tag = head_tag[MIDDLE];
+    end else if (outer_oldest) begin
+      oldest_tag = head_tag[OUTER];
+    end else begin
+      oldest_tag = head_tag[INNER];
+    end
+  end
+
+  // remove the started or retired heads
+  always_comb begin
+    for (int layer = 0; layer < LAYERS; layer++) begin
+      remove[layer] = start_now | (retire_now & (head_tag[layer] == oldest_tag));
+    end
+  end
+
+  // predict pending for the next cycle
+  // An event is pending from the edge at which its last closing word
+  // transfers. A retirement keeps it one more cycle, while the next heads
+  // are compared.
+  assign pending_next = (&closed_soon) | (issuing & ~finish_now) | start_now | retire_now;
+
+  // free slots after the last row read, and retired slots at once
+  assign release_now = issue_seed.valid & issue_seed.last & ~issue_seed.status[STATUS_MISMATCH];
+
+  assign release_slots = {7'd0, release_now} << issue_seed.tag[2:0];
+
+  for (genvar layer = 0; layer < LAYERS; layer++) begin : g_slots
+    assign accept_slots[layer] = {7'd0, first_accept[layer]} << first_slot[layer];
+    assign retire_slots[layer] = {7'd0, retire_now & remove[layer]} << head_tag[layer][2:0];
+  end
+
+  assign clear_slots = release_slots | retire_slots[OUTER];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slot_busy <= '0;
+    end else begin
+      for (int layer = 0; layer < LAYERS; layer++) begin
+        slot_busy[layer] <= (slot_busy[layer] & ~release_slots & ~retire_slots[layer]) | accept_slots[layer];
+      end
+    end
+  end
+
+  // hand starts and retirements to the generator
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      issuing <= 1'b0;
+      decided_last <= 1'b0;
+      start_valid <= 1'b0;
+      retire_valid <= 1'b0;
+    end else begin
+      issuing <= start_now | (issuing & ~finish_now);
+      decided_last <= decide;
+      start_valid <= start_now;
+      retire_valid <= retire_now;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_now) begin
+      start_tag <= head_tag[INNER];
+      start_status <= {head_row_overflow[OUTER], head_hit_overflow[OUTER], head_hit_overflow[MIDDLE], head_hit_overflow[INNER]};
+    end
+    if (retire_now) begin
+      retire_tag <= oldest_tag;
+      retire_status[STATUS_INNER_OVERFLOW] <= remove[INNER] & head_hit_overflow[INNER];
+      retire_status[STATUS_MIDDLE_OVERFLOW] <= remove[MIDDLE] & head_hit_overflow[MIDDLE];
+      retire_status[STATUS_OUTER_OVERFLOW] <= remove[OUTER] & head_hit_overflow[OUTER];
+      retire_status[STATUS_ROW_OVERFLOW] <= remove[OUTER] & head_row_overflow[OUTER];
+      retire_status[STATUS_PAIR_OVERFLOW] <= 1'b0;
+      retire_status[STATUS_MISMATCH] <= 1'b1;
+    end
+  end
+
+endmodule

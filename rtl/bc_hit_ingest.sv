@@ -1,0 +1,205 @@
+// Hit ingest
+
+module bc_hit_ingest #(
+  parameter int LAYER = 0,
+  localparam int OUTER = 2,
+  localparam int WRITE_ADDR_W = (LAYER == OUTER) ? 11 : 9
+) (
+  input  logic                    clk,
+  input  logic                    rst_n,
+  input  logic                    scan_en,
+  input  logic                    hit_valid,
+  input  logic [23:0]             hit_data,
+  output logic                    hit_ready,
+  input  logic [7:0]              slot_busy,
+  input  logic                    pending_next,
+  output logic                    closing_transfer,
+  output logic                    first_check,
+  output logic                    first_accept,
+  output logic                    port_open,
+  output logic                    port_close,
+  output logic [5:0]              port_tag,
+  output logic                    port_hit_overflow,
+  output logic                    port_row_overflow,
+  input  logic                    search_admit,
+  input  logic                    search_bypass,
+  output logic                    search_hit,
+  output logic [11:0]             search_position,
+  output logic                    search_close,
+  output logic                    occupancy_write,
+  output logic [7:0]              occupancy_row,
+  // read by the outer layer only
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0]              occupancy_count,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                    wr_en,
+  output logic [WRITE_ADDR_W-1:0] wr_addr,
+  output logic [15:0]             wr_data
+);
+
+  // transfer state
+  logic        discard;
+  logic        in_event;
+  logic        port_valid;
+  logic        port_first;
+  logic [23:0] port_word;
+
+  // event state
+  logic [6:0] hit_count;
+  logic       hit_overflow;
+  logic       row_overflow;
+  logic [2:0] event_slot;
+
+  // this cycle
+  logic                    transfer;
+  logic                    closing_word;
+  logic                    expecting_first;
+  logic                    slot_free;
+  logic                    search_ok;
+  logic                    ready_next;
+  logic                    port_hit;
+  logic [6:0]              count_base;
+  logic                    overflow_base;
+  logic                    row_overflow_base;
+  logic [2:0]              slot_base;
+  logic                    keep;
+  logic                    row_full;
+  logic                    write_now;
+  logic [WRITE_ADDR_W-1:0] write_addr;
+  logic                    gated_clk;
+
+  // decode the offered word
+  assign transfer = hit_valid & hit_ready;
+  assign closing_word = hit_data[22] | hit_data[23];
+  assign expecting_first = ~discard & ~in_event;
+  assign closing_transfer = transfer & closing_word & ~discard;
+
+  // check the first word of an event
+  assign first_check = hit_valid & expecting_first & ~hit_ready;
+  assign slot_free = ~slot_busy[hit_data[18:16]];
+  assign search_ok = (LAYER == OUTER) | search_admit | search_bypass;
+  assign first_accept = first_check & slot_free & search_ok & (~closing_word | ~pending_next);
+
+  // ready for the next cycle
+  // While an event is pending, ready rises only for a word already seen to
+  // be a hit word and falls after each transfer, so each word takes two
+  // cycles and closing words wait.
+  always_comb begin
+    if (discard) begin
+      ready_next = ~(transfer & closing_word);
+    end else if (transfer) begin
+      ready_next = ~closing_word & ~pending_next;
+    end else if (in_event) begin
+      ready_next = ~pending_next | (hit_valid & ~closing_word);
+    end else begin
+      ready_next = hit_ready | first_accept;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_ready <= 1'b0;
+      discard <= 1'b1;
+      in_event <= 1'b0;
+      port_valid <= 1'b0;
+      port_first <= 1'b0;
+    end else begin
+      hit_ready <= ready_next;
+      port_valid <= transfer & ~discard;
+      if (transfer) begin
+        discard <= discard & ~closing_word;
+        in_event <= ~discard & ~closing_word;
+        port_first <= expecting_first;
+      end
+    end
+  end
+
+  // handle the word in the port register
+  assign port_hit = port_valid & ~port_word[23];
+  assign count_base = port_first ? 7'd0 : hit_count;
+  assign overflow_base = ~port_first & hit_overflow;
+  assign row_overflow_base = ~port_first & row_overflow;
+  assign slot_base = port_first ? port_word[18:16] : event_slot;
+  assign keep = port_hit & ~count_base[6];
+
+  // report the event to event control
+  assign port_open = port_valid & port_first;
+  assign port_close = port_valid & (port_word[22] | port_word[23]);
+  assign port_tag = port_word[21:16];
+  assign port_hit_overflow = overflow_base | (port_hit & count_base[6]);
+  assign port_row_overflow = row_overflow_base | (keep & row_full);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hit_count <= 7'd0;
+      hit_overflow <= 1'b0;
+      row_overflow <= 1'b0;
+      event_slot <= 3'd0;
+    end else if (port_valid) begin
+      hit_count <= count_base + {6'd0, keep};
+      hit_overflow <= port_hit_overflow;
+      row_overflow <= port_row_overflow;
+      event_slot <= slot_base;
+    end
+  end
+
+  if (LAYER == OUTER) begin : g_outer
+
+    // write to the next free slot of the row
+    assign occupancy_row = {slot_base, port_word[11:7]};
+    assign row_full = occupancy_count[3];
+    assign write_now = keep & ~row_full;
+    assign occupancy_write = write_now;
+    assign write_addr = {occupancy_row, occupancy_count[2:0]};
+    assign search_hit = 1'b0;
+    assign search_position = 12'd0;
+    assign search_close = 1'b0;
+
+  end else begin : g_inner_middle
+
+    logic to_search;
+
+    // follow the search decision for the event
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        to_search <= 1'b0;
+      end else if (first_accept) begin
+        to_search <= search_admit;
+      end
+    end
+
+    // write at the hit index of the event
+    assign row_full = 1'b0;
+    assign write_now = keep;
+    assign occupancy_write = 1'b0;
+    assign occupancy_row = 8'd0;
+    assign write_addr = {slot_base, count_base[5:0]};
+    assign search_hit = keep & to_search;
+    assign search_position = port_word[11:0];
+    assign search_close = port_close & to_search;
+
+  end
+
+  // gate the port and write registers
+  bc_clock_gate u_clock_gate (
+    .clk(clk),
+    .enable(transfer | write_now),
+    .scan_en(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  always_ff @(posedge gated_clk) begin
+    port_word <= hit_data;
+    wr_addr <= write_addr;
+    wr_data <= port_word[15:0];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      wr_en <= 1'b0;
+    end else begin
+      wr_en <= write_now;
+    end
+  end
+
+endmodule
