@@ -33,7 +33,14 @@ port                  dir    bits  edge       timing
 ====================  =====  ====  =========  ===========================================
 
 In functional use ``scan_en`` and ``scan_mode`` are 0 and ``scan_in`` is
-ignored. In the RTL ``scan_out`` is tied low; scan insertion connects it.
+ignored. In the RTL ``scan_out`` is tied low; scan insertion connects it to
+the last flip-flop of each chain, so in functional use it carries no
+meaning.
+
+A reset ends two rising edges of its clock after its port is released,
+when the release has passed the reset synchronizer. The first cycle after a
+reset ends is the third rising edge after the release: a hit word or a ring
+byte can transfer there.
 
 Hit channels
 ------------
@@ -55,7 +62,10 @@ bits     field of ``hit_L_data``
 
 The words of one event on one layer are sent in strip order (non-decreasing
 position). The event's tag is the tag of its first word; the tags of later
-words of the event are ignored. Each layer sends at most 64 hits an event; later ones are
+words of the event are ignored. The three channels are independent: the formatter must
+offer each layer's words without waiting for another layer's transfers,
+because the block may hold one layer's first word until another layer has
+closed an older event or shown a newer tag (a lost event). Each layer sends at most 64 hits an event; later ones are
 dropped and counted. Tags of successive events increase by one, modulo 64.
 
 ``ready`` follows these rules (:doc:`plan`, section Closing words and the

@@ -86,30 +86,35 @@ module bc_bcast
       stage_b_curv_threshold <= stage_a_curv_threshold;
     end
 
-    // assemble the group output
-    always_comb begin
-      group_seed[group] = '0;
-      group_seed[group].valid = stage_b_valid;
-      group_seed[group].pair = stage_b_engine_fields.pair;
-      group_seed[group].pos_inner = stage_b_engine_fields.pos_inner;
-      group_seed[group].pos_middle = stage_b_engine_fields.pos_middle;
-      group_seed[group].factor = stage_b_engine_fields.factor;
-      group_seed[group].offset = stage_b_engine_fields.offset;
-      if (group == 0) begin
-        group_seed[group].last = stage_b_record_fields.last;
-        group_seed[group].tag = stage_b_record_fields.tag;
-        group_seed[group].status = stage_b_record_fields.status;
-      end
+    // record fields go to the west group only
+    record_fields_t group_record_fields;
+
+    if (group == 0) begin : g_west
+      assign group_record_fields = stage_b_record_fields;
+    end else begin : g_east
+      assign group_record_fields = '0;
     end
+
+    // assemble the group output
+    assign group_seed[group].valid = stage_b_valid;
+    assign group_seed[group].pair = stage_b_engine_fields.pair;
+    assign group_seed[group].last = group_record_fields.last;
+    assign group_seed[group].phase = 1'b0;
+    assign group_seed[group].pos_inner = stage_b_engine_fields.pos_inner;
+    assign group_seed[group].pos_middle = stage_b_engine_fields.pos_middle;
+    assign group_seed[group].factor = stage_b_engine_fields.factor;
+    assign group_seed[group].offset = stage_b_engine_fields.offset;
+    assign group_seed[group].tag = group_record_fields.tag;
+    assign group_seed[group].status = group_record_fields.status;
 
     assign group_sag_window[group] = stage_b_sag_window;
     assign group_curv_threshold[group] = stage_b_curv_threshold;
   end
 
-  // record fields, west group only
+  // record fields, one copy for the west group
   // The phase is not carried because the row path selects the slots. The
-  // east copy leaves last, tag and status at zero because only the west copy
-  // feeds the reduction.
+  // east group leaves last, tag and status at zero because only the west
+  // group feeds the reduction.
   always_ff @(posedge clk) begin
     stage_a_record_fields <= issue_record_fields;
     stage_b_record_fields <= stage_a_record_fields;

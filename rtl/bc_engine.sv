@@ -2,29 +2,30 @@
 
 module bc_engine
 #(
-  // engine number, for reference in the netlist
+  // engine number; the logic does not depend on it
   /* verilator lint_off UNUSEDPARAM */
   parameter int INDEX = 0
   /* verilator lint_on UNUSEDPARAM */
 ) (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic        scan_en,
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
   // the engine reads valid, pair, positions, factor and offset
   /* verilator lint_off UNUSEDSIGNAL */
-  input  bc_pkg::seed_t       seed,
+  input  bc_pkg::seed_t seed,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [14:0] sag_window,
-  input  logic [15:0] curv_threshold,
+  input  logic [14:0]   sag_window,
+  input  logic [15:0]   curv_threshold,
   // the engine reads the position of the hit
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [15:0] hit,
+  input  logic [15:0]   hit,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic        hit_valid,
-  output logic        flag,
-  output logic [15:0] curvature
+  input  logic          hit_valid,
+  output logic          flag,
+  output logic [15:0]   curvature
 );
 
+  localparam int RESIDUAL_W = 17;
   localparam int PRODUCT_W = 32;
   localparam int BOOTH_DIGITS = 8;
   localparam int PARTIAL_W = 18;
@@ -52,8 +53,7 @@ module bc_engine
   logic [11:0]          s3_pos_outer;
   logic [15:0]          s3_factor;
   logic [15:0]          s3_offset;
-  logic [15:0]          s4_residual;
-  logic                 s4_residual_over;
+  logic [16:0]          s4_residual;
   logic [15:0]          s4_factor;
   logic [PRODUCT_W-1:0] s5_sum;
   logic [PRODUCT_W-1:0] s5_carry;
@@ -92,8 +92,6 @@ module bc_engine
   // r = pos_i + pos_o - 2 pos_m - o is summed in one carry-save step. Both
   // subtracted terms enter as complements, and their two missing ones go into
   // the free bit 0 of each carry row.
-  localparam int RESIDUAL_W = 17;
-
   logic [RESIDUAL_W-1:0] residual_inner;
   logic [RESIDUAL_W-1:0] residual_outer;
   logic [RESIDUAL_W-1:0] residual_middle;
@@ -103,8 +101,6 @@ module bc_engine
   logic [RESIDUAL_W-1:0] residual_sum_2;
   logic [RESIDUAL_W-1:0] residual_carry_2;
   logic [RESIDUAL_W-1:0] residual;
-  logic                  residual_over;
-  logic [15:0]           residual_limited;
 
   assign residual_inner = RESIDUAL_W'(s3_pos_inner);
   assign residual_outer = RESIDUAL_W'(s3_pos_outer);
@@ -125,15 +121,17 @@ module bc_engine
 
   assign residual = residual_sum_2 + residual_carry_2;
 
-  // limit to 16 bits
-  assign residual_over = residual[16] ^ residual[15];
-  assign residual_limited = residual_over ? {residual[16], {15{~residual[16]}}} : residual[15:0];
-
   always_ff @(posedge pipeline_clk) begin
-    s4_residual <= residual_limited;
-    s4_residual_over <= residual_over;
+    s4_residual <= residual;
     s4_factor <= s3_factor;
   end
+
+  // stage 5: limit the residual to 16 bits
+  logic        residual_over;
+  logic [15:0] residual_limited;
+
+  assign residual_over = s4_residual[16] ^ s4_residual[15];
+  assign residual_limited = residual_over ? {s4_residual[16], {15{~s4_residual[16]}}} : s4_residual[15:0];
 
   // stage 5: window check
   // With m the one's complement magnitude and s the sign, |r| = m + s, so
@@ -148,7 +146,7 @@ module bc_engine
 
   assign residual_ones_magnitude = s4_residual[14:0] ^ {15{s4_residual[15]}};
   assign window_margin = {1'b0, sag_window} + {1'b0, ~residual_ones_magnitude} + {15'b0, ~s4_residual[15]};
-  assign in_window = ~s4_residual_over & window_margin[15];
+  assign in_window = ~residual_over & window_margin[15];
 
   // stage 5: radix-4 Booth digits of the factor
   logic [16:0]             factor_padded;
@@ -171,8 +169,8 @@ module bc_engine
   logic [PARTIAL_W-1:0] multiple_two;
   logic [PRODUCT_W-1:0] rows [ROWS];
 
-  assign multiple_one = {{2{s4_residual[15]}}, s4_residual};
-  assign multiple_two = {s4_residual[15], s4_residual, 1'b0};
+  assign multiple_one = {{2{residual_limited[15]}}, residual_limited};
+  assign multiple_two = {residual_limited[15], residual_limited, 1'b0};
 
   for (genvar digit = 0; digit < BOOTH_DIGITS; digit++) begin : g_partial
     logic [PARTIAL_W-1:0] selected;
@@ -188,12 +186,16 @@ module bc_engine
   end
 
   // add one for each negative digit at its weight
+  logic [PRODUCT_W-1:0] correction_row;
+
   always_comb begin
-    rows[BOOTH_DIGITS] = SIGN_CORRECTION;
+    correction_row = SIGN_CORRECTION;
     for (int digit = 0; digit < BOOTH_DIGITS; digit++) begin
-      rows[BOOTH_DIGITS][2*digit] = booth_negative[digit];
+      correction_row[2*digit] = booth_negative[digit];
     end
   end
+
+  assign rows[BOOTH_DIGITS] = correction_row;
 
   // stage 5: carry-save reduction of nine rows to two
   function automatic logic [2*PRODUCT_W-1:0] carry_save(

@@ -22,8 +22,6 @@ module bc_event_ctrl
   output logic           retire_valid,
   output logic [5:0]     retire_tag,
   output logic [5:0]     retire_status,
-  output logic           retire_now,
-  output logic [5:0]     oldest_tag,
   input  logic           finish_now,
   // the release takes valid, last, tag and status
   /* verilator lint_off UNUSEDSIGNAL */
@@ -43,7 +41,7 @@ module bc_event_ctrl
   // wait one cycle after each decision below eight engines
   localparam logic SPACED = NUM_ENGINES < ROW_SLOTS;
 
-  // tag a is older than or equal to tag b
+  // test whether tag a is not newer than tag b
   function automatic logic tag_not_newer(input logic [5:0] a, input logic [5:0] b);
     logic [5:0] distance;
     distance = b - a;
@@ -68,6 +66,8 @@ module bc_event_ctrl
   logic                   tags_equal;
   logic                   decide;
   logic                   start_now;
+  logic                   retire_now;
+  logic [5:0]             oldest_tag;
   logic                   inner_oldest;
   logic                   middle_oldest;
   logic                   outer_oldest;
@@ -125,9 +125,11 @@ module bc_event_ctrl
   end
 
   // decide on complete heads
+  // No decision follows a retirement at once, so that the search has freed
+  // the retired range table before the next event starts.
   assign heads_complete = &head_closed;
   assign tags_equal = (head_tag[INNER] == head_tag[MIDDLE]) & (head_tag[MIDDLE] == head_tag[OUTER]);
-  assign decide = heads_complete & ~issuing & ~(SPACED & decided_last);
+  assign decide = heads_complete & ~issuing & ~retire_valid & ~(SPACED & decided_last);
   assign start_now = decide & tags_equal;
   assign retire_now = decide & ~tags_equal;
 
@@ -163,6 +165,8 @@ module bc_event_ctrl
   assign pending_next = (&closed_soon) | (issuing & ~finish_now) | start_now | retire_now;
 
   // free slots after the last row read, and retired slots at once
+  // The outer occupancy is cleared one cycle after the slot is freed. The
+  // first write of a new event in the slot comes at least three cycles later.
   assign release_now = issue_seed.valid & issue_seed.last & ~issue_seed.status[STATUS_MISMATCH];
 
   assign release_slots = {7'd0, release_now} << issue_seed.tag[2:0];
@@ -172,12 +176,13 @@ module bc_event_ctrl
     assign retire_slots[layer] = {7'd0, retire_now & remove[layer]} << head_tag[layer][2:0];
   end
 
-  assign clear_slots = release_slots | retire_slots[OUTER];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       slot_busy <= '0;
+      clear_slots <= '0;
     end else begin
+      clear_slots <= release_slots | retire_slots[OUTER];
       for (int layer = 0; layer < LAYERS; layer++) begin
         slot_busy[layer] <= (slot_busy[layer] & ~release_slots & ~retire_slots[layer]) | accept_slots[layer];
       end

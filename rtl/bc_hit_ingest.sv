@@ -47,7 +47,6 @@ module bc_hit_ingest #(
   // event state
   logic [6:0] hit_count;
   logic       hit_overflow;
-  logic       row_overflow;
   logic [2:0] event_slot;
 
   // this cycle
@@ -60,10 +59,8 @@ module bc_hit_ingest #(
   logic                    port_hit;
   logic [6:0]              count_base;
   logic                    overflow_base;
-  logic                    row_overflow_base;
   logic [2:0]              slot_base;
   logic                    keep;
-  logic                    row_full;
   logic                    write_now;
   logic [WRITE_ADDR_W-1:0] write_addr;
   logic                    gated_clk;
@@ -80,7 +77,7 @@ module bc_hit_ingest #(
   assign search_ok = (LAYER == OUTER) | search_admit | search_bypass;
   assign first_accept = first_check & slot_free & search_ok & (~closing_word | ~pending_next);
 
-  // ready for the next cycle
+  // compute ready for the next cycle
   // While an event is pending, ready rises only for a word already seen to
   // be a hit word and falls after each transfer, so each word takes two
   // cycles and closing words wait.
@@ -118,7 +115,6 @@ module bc_hit_ingest #(
   assign port_hit = port_valid & ~port_word[23];
   assign count_base = port_first ? 7'd0 : hit_count;
   assign overflow_base = ~port_first & hit_overflow;
-  assign row_overflow_base = ~port_first & row_overflow;
   assign slot_base = port_first ? port_word[18:16] : event_slot;
   assign keep = port_hit & ~count_base[6];
 
@@ -127,27 +123,38 @@ module bc_hit_ingest #(
   assign port_close = port_valid & (port_word[22] | port_word[23]);
   assign port_tag = port_word[21:16];
   assign port_hit_overflow = overflow_base | (port_hit & count_base[6]);
-  assign port_row_overflow = row_overflow_base | (keep & row_full);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       hit_count <= 7'd0;
       hit_overflow <= 1'b0;
-      row_overflow <= 1'b0;
       event_slot <= 3'd0;
     end else if (port_valid) begin
       hit_count <= count_base + {6'd0, keep};
       hit_overflow <= port_hit_overflow;
-      row_overflow <= port_row_overflow;
       event_slot <= slot_base;
     end
   end
 
   if (LAYER == OUTER) begin : g_outer
 
+    logic row_overflow;
+    logic row_full;
+
+    // drop the ninth and later hits of a row
+    assign row_full = occupancy_count[3];
+    assign port_row_overflow = (~port_first & row_overflow) | (keep & row_full);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        row_overflow <= 1'b0;
+      end else if (port_valid) begin
+        row_overflow <= port_row_overflow;
+      end
+    end
+
     // write to the next free slot of the row
     assign occupancy_row = {slot_base, port_word[11:7]};
-    assign row_full = occupancy_count[3];
     assign write_now = keep & ~row_full;
     assign occupancy_write = write_now;
     assign write_addr = {occupancy_row, occupancy_count[2:0]};
@@ -169,7 +176,7 @@ module bc_hit_ingest #(
     end
 
     // write at the hit index of the event
-    assign row_full = 1'b0;
+    assign port_row_overflow = 1'b0;
     assign write_now = keep;
     assign occupancy_write = 1'b0;
     assign occupancy_row = 8'd0;

@@ -51,7 +51,7 @@ module bc_outer_bank (
     row_count <= occupancy[rd_addr];
   end
 
-  // write one hit slot: macro k holds slots 2k and 2k+1
+  // select the macro and the half of the hit slot
   assign write_data = {wr_data, wr_data};
   assign write_mask = wr_addr[0] ? {{16{1'b1}}, 16'd0} : {16'd0, {16{1'b1}}};
 

@@ -15,13 +15,15 @@ module bc_pair_search (
   input  logic        middle_accept,
   output logic        middle_admit,
   output logic        middle_bypass,
+  input  logic [11:0] inner_offer_position,
+  input  logic [11:0] middle_offer_position,
   input  logic        inner_hit,
   input  logic [11:0] inner_position,
   input  logic        inner_close,
   input  logic        middle_hit,
   input  logic [11:0] middle_position,
   input  logic        middle_close,
-  input  logic        retire_now,
+  input  logic        retire_valid,
   input  logic [5:0]  retire_tag,
   output logic        table_valid,
   output logic        table_loaded,
@@ -35,7 +37,7 @@ module bc_pair_search (
 
   localparam int HITS = bc_pkg::MAX_HITS;
 
-  // tag a is older than tag b
+  // test whether tag a is older than tag b
   function automatic logic tag_older(input logic [5:0] a, input logic [5:0] b);
     logic [5:0] distance;
     distance = b - a;
@@ -84,7 +86,9 @@ module bc_pair_search (
 
   // arriving event
   logic [6:0]            inner_count;
-  logic [6:0]            middle_count;
+  logic [HITS-1:0]       inner_held;
+  logic [HITS-1:0]       middle_held;
+  logic                  opened;
   logic [HITS-1:0][11:0] inner_positions;
   logic [HITS-1:0][11:0] middle_positions;
   logic [HITS-1:0][6:0]  arriving_first;
@@ -132,8 +136,6 @@ module bc_pair_search (
   logic [12:0]        inner_key_hi;
   logic [12:0]        middle_key_lo;
   logic [12:0]        middle_key_hi;
-  logic [HITS-1:0]    inner_held;
-  logic [HITS-1:0]    middle_held;
   logic [HITS-1:0]    inner_write;
   logic [HITS-1:0]    middle_write;
   logic [HITS-1:0]    below_lo;
@@ -144,7 +146,6 @@ module bc_pair_search (
   logic [6:0]         new_last;
   logic               new_nonempty;
   logic [6:0]         inner_count_next;
-  logic [6:0]         middle_count_next;
   logic [HITS-1:0][6:0] first_next;
   logic [HITS-1:0][6:0] last_next;
   logic [HITS-1:0]      nonempty_next;
@@ -153,8 +154,8 @@ module bc_pair_search (
   assign inner_done = inner_closed | inner_close | (inner_newer & ~inner_joined);
   assign middle_done = middle_closed | middle_close | (middle_newer & ~middle_joined);
   assign close_normal = search_open & inner_done & middle_done;
-  assign retire_arriving = retire_now & arriving_busy & (retire_tag == search_tag);
-  assign retire_issuing = retire_now & issuing_valid & (retire_tag == issuing_tag);
+  assign retire_arriving = retire_valid & arriving_busy & (retire_tag == search_tag);
+  assign retire_issuing = retire_valid & issuing_valid & (retire_tag == issuing_tag);
   assign search_closing = search_open & (close_normal | retire_arriving);
   assign search_closed = ~search_open | search_closing;
 
@@ -173,7 +174,8 @@ module bc_pair_search (
   assign inner_bypass = inner_check & search_known & (inner_older | (search_closed & inner_same));
   assign inner_admit = inner_join | (inner_open_request & arriving_free);
 
-  // compare the middle tag; the inner layer opens first
+  // compare the middle tag
+  // When both layers offer different new tags, the inner tag opens first.
   assign middle_same = middle_check_tag == search_tag;
   assign middle_older = tag_older(middle_check_tag, search_tag);
   assign middle_later = ~middle_same & ~middle_older;
@@ -188,7 +190,7 @@ module bc_pair_search (
   assign middle_opens = middle_accept & middle_admit & middle_open_request;
   assign open_now = inner_opens | middle_opens;
 
-  // search state
+  // update the search state
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       search_known <= 1'b0;
@@ -221,7 +223,7 @@ module bc_pair_search (
     end
   end
 
-  // table ownership
+  // track table ownership
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       arriving_busy <= 1'b0;
@@ -238,44 +240,49 @@ module bc_pair_search (
     end
   end
 
-  // hit counts of the arriving event
-  assign inner_count_next = open_now ? 7'd0 : inner_count + {6'd0, inner_hit};
-  assign middle_count_next = open_now ? 7'd0 : middle_count + {6'd0, middle_hit};
+  // count and mark the arriving hits
+  // The held hits are cleared one cycle after a new tag opens. The first hit
+  // of the new event reaches the search two cycles after the open, and no
+  // hit of the closed event comes after the open.
+  assign inner_count_next = opened ? 7'd0 : inner_count + {6'd0, inner_hit};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      opened <= 1'b0;
       inner_count <= 7'd0;
-      middle_count <= 7'd0;
+      inner_held <= '0;
+      middle_held <= '0;
     end else begin
+      opened <= open_now;
       inner_count <= inner_count_next;
-      middle_count <= middle_count_next;
+      inner_held <= opened ? '0 : inner_held | inner_write;
+      middle_held <= opened ? '0 : middle_held | middle_write;
     end
   end
 
-  // keys of the arriving hits
+  // compute the keys of the offered hits
   // The keys are limited to 0 to 4096 so that one unsigned compare with a
-  // held 12-bit position gives the signed window test.
-  assign inner_sum_lo = $signed({3'b000, inner_position}) + $signed({{2{cfg_pair_hi[12]}}, cfg_pair_hi}) + 15'sd1;
-  assign inner_sum_hi = $signed({3'b000, inner_position}) + $signed({{2{cfg_pair_lo[12]}}, cfg_pair_lo});
-  assign middle_sum_lo = $signed({3'b000, middle_position}) - $signed({{2{cfg_pair_hi[12]}}, cfg_pair_hi});
-  assign middle_sum_hi = $signed({3'b000, middle_position}) - $signed({{2{cfg_pair_lo[12]}}, cfg_pair_lo}) + 15'sd1;
-  assign inner_key_lo = limit_key(inner_sum_lo);
-  assign inner_key_hi = limit_key(inner_sum_hi);
-  assign middle_key_lo = limit_key(middle_sum_lo);
-  assign middle_key_hi = limit_key(middle_sum_hi);
+  // held 12-bit position gives the signed window test. They are registered
+  // from the offered word every cycle, so in the cycle after a transfer they
+  // belong to the word in the port register.
+  assign inner_sum_lo = $signed({3'b000, inner_offer_position}) + $signed({{2{cfg_pair_hi[12]}}, cfg_pair_hi}) + 15'sd1;
+  assign inner_sum_hi = $signed({3'b000, inner_offer_position}) + $signed({{2{cfg_pair_lo[12]}}, cfg_pair_lo});
+  assign middle_sum_lo = $signed({3'b000, middle_offer_position}) - $signed({{2{cfg_pair_hi[12]}}, cfg_pair_hi});
+  assign middle_sum_hi = $signed({3'b000, middle_offer_position}) - $signed({{2{cfg_pair_lo[12]}}, cfg_pair_lo}) + 15'sd1;
 
-  // held entries and write selects
-  always_comb begin
-    for (int index = 0; index < HITS; index++) begin
-      inner_held[index] = 7'(index) < inner_count;
-      middle_held[index] = 7'(index) < middle_count;
-      inner_write[index] = inner_hit & (7'(index) == inner_count);
-      middle_write[index] = middle_hit & (7'(index) == middle_count);
-    end
+  always_ff @(posedge clk) begin
+    inner_key_lo <= limit_key(inner_sum_lo);
+    inner_key_hi <= limit_key(inner_sum_hi);
+    middle_key_lo <= limit_key(middle_sum_lo);
+    middle_key_hi <= limit_key(middle_sum_hi);
   end
+
+  // write each hit after the held ones
+  assign inner_write = {HITS{inner_hit}} & ~inner_held & {inner_held[HITS-2:0], 1'b1};
+  assign middle_write = {HITS{middle_hit}} & ~middle_held & {middle_held[HITS-2:0], 1'b1};
 
   // compare the arriving middle hit with every held inner hit
-  // The arriving inner hit takes the place of entry inner_count, so a pair
+  // The arriving inner hit takes the place of the next inner entry, so a pair
   // whose hits arrive in the same cycle is counted once.
   always_comb begin
     for (int index = 0; index < HITS; index++) begin
@@ -301,7 +308,7 @@ module bc_pair_search (
     end
   end
 
-  // next ranges of the arriving event
+  // compute the next ranges
   always_comb begin
     for (int index = 0; index < HITS; index++) begin
       if (middle_write[index]) begin
@@ -316,7 +323,7 @@ module bc_pair_search (
     end
   end
 
-  // arriving table
+  // store the arriving event
   always_ff @(posedge clk) begin
     for (int index = 0; index < HITS; index++) begin
       if (inner_write[index]) begin
@@ -331,7 +338,7 @@ module bc_pair_search (
     arriving_nonempty <= nonempty_next;
   end
 
-  // issuing table
+  // copy the ranges to the issuing table
   always_ff @(posedge clk) begin
     if (copy_now) begin
       issuing_first <= first_next;

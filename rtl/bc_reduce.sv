@@ -8,12 +8,12 @@ module bc_reduce
   input  logic                         rst_n,
   // the record takes valid, last, tag and status
   /* verilator lint_off UNUSEDSIGNAL */
-  input  bc_pkg::seed_t                        seed,
+  input  bc_pkg::seed_t                seed,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [NUM_ENGINES-1:0]       flag,
   input  logic [NUM_ENGINES-1:0][15:0] curvature,
   output logic                         dec_valid,
-  output logic [bc_pkg::RECORD_W-1:0]          dec_record
+  output logic [bc_pkg::RECORD_W-1:0]  dec_record
 );
 
   localparam int GROUPS = 2;
@@ -25,10 +25,10 @@ module bc_reduce
   localparam int LAST_DELAY = 10;
 
   // seed control, delayed from cycle 2 to cycle 10
-  logic                                   event_end_2;
-  logic [LAST_DELAY:FIRST_DELAY]          end_pipe;
-  logic [LAST_DELAY:FIRST_DELAY][5:0]     tag_pipe;
-  logic [LAST_DELAY:FIRST_DELAY][5:0]     status_pipe;
+  logic                               event_end_2;
+  logic [LAST_DELAY:FIRST_DELAY]      end_pipe;
+  logic [LAST_DELAY:FIRST_DELAY][5:0] tag_pipe;
+  logic [LAST_DELAY:FIRST_DELAY][5:0] status_pipe;
 
   assign event_end_2 = seed.valid & seed.last;
 
@@ -75,34 +75,35 @@ module bc_reduce
     localparam int FIRST = group == 0 ? 0 : WEST_ENGINES;
     localparam int SIZE = group == 0 ? WEST_ENGINES : NUM_ENGINES - WEST_ENGINES;
 
-    logic [SIZE-1:0][SIZE-1:0]  greater;
+    localparam int PAIRS = SIZE * (SIZE - 1) / 2;
+
+    logic [PAIRS-1:0]           greater;
     logic [SIZE-1:0]            winner;
     logic [GROUP_COUNT_W-1:0]   count;
     logic [MAGNITUDE_W-1:0]     best_magnitude;
     logic [15:0]                best_curvature;
 
     // compare every pair once
-    always_comb begin
-      greater = '0;
-      for (int row = 0; row < SIZE; row++) begin
-        for (int column = 0; column < row; column++) begin
-          greater[row][column] = candidate_magnitude[FIRST + row] > candidate_magnitude[FIRST + column];
-        end
+    // Pair (row, column) with column < row has index row (row - 1) / 2 + column.
+    for (genvar row = 1; row < SIZE; row++) begin : g_row
+      for (genvar column = 0; column < row; column++) begin : g_column
+        assign greater[row * (row - 1) / 2 + column] = candidate_magnitude[FIRST + row] > candidate_magnitude[FIRST + column];
       end
     end
 
     // pick the first largest
-    always_comb begin
-      for (int row = 0; row < SIZE; row++) begin
-        winner[row] = 1'b1;
-        for (int column = 0; column < SIZE; column++) begin
-          if (column < row) begin
-            winner[row] = winner[row] & greater[row][column];
-          end else if (column > row) begin
-            winner[row] = winner[row] & ~greater[column][row];
-          end
+    for (genvar row = 0; row < SIZE; row++) begin : g_winner
+      logic [SIZE-1:0] beats;
+      for (genvar column = 0; column < SIZE; column++) begin : g_column
+        if (column < row) begin : g_earlier
+          assign beats[column] = greater[row * (row - 1) / 2 + column];
+        end else if (column > row) begin : g_later
+          assign beats[column] = ~greater[column * (column - 1) / 2 + row];
+        end else begin : g_self
+          assign beats[column] = 1'b1;
         end
       end
+      assign winner[row] = &beats;
     end
 
     // select and count

@@ -53,14 +53,29 @@ module bc_seed_gen
     logic [5:0] status;
   } control_t;
 
-  // isolate the lowest set bit
-  function automatic logic [63:0] lowest_one(input logic [63:0] mask);
-    logic [63:0] covered;
+  // isolate the lowest set bit of eight
+  function automatic logic [7:0] lowest_of_eight(input logic [7:0] mask);
+    logic [7:0] covered;
     covered = mask;
-    for (int step = 1; step < 64; step = step * 2) begin
-      covered = covered | (covered << step);
-    end
+    covered = covered | (covered << 1);
+    covered = covered | (covered << 2);
+    covered = covered | (covered << 4);
     return mask & ~(covered << 1);
+  endfunction
+
+  // isolate the lowest set bit, by groups of eight
+  function automatic logic [63:0] lowest_one(input logic [63:0] mask);
+    logic [7:0]  group_any;
+    logic [7:0]  group_first;
+    logic [63:0] lowest;
+    for (int group = 0; group < 8; group++) begin
+      group_any[group] = |mask[8 * group +: 8];
+    end
+    group_first = lowest_of_eight(group_any);
+    for (int group = 0; group < 8; group++) begin
+      lowest[8 * group +: 8] = lowest_of_eight(mask[8 * group +: 8]) & {8{group_first[group]}};
+    end
+    return lowest;
   endfunction
 
   // encode a one-hot vector
@@ -188,7 +203,7 @@ module bc_seed_gen
     end
   end
 
-  // current range
+  // step through the current range
   always_ff @(posedge clk) begin
     if (load_range) begin
       current_middle <= one_hot_index(range_select);
@@ -238,7 +253,7 @@ module bc_seed_gen
     middle_hit_c <= middle_rd_data;
   end
 
-  // bend bin: (d - PAIR_LO) >> BEND_SHIFT, limited to 0 to 31
+  // compute the bend bin, limited to 0 to 31
   assign difference = $signed({2'b00, middle_hit_c[11:0]}) - $signed({2'b00, inner_hit_c});
   assign bend_offset = $signed({difference[13], difference}) - $signed({{2{cfg_pair_lo[12]}}, cfg_pair_lo});
   assign bend_shifted = bend_offset >>> cfg_bend_shift;
@@ -253,7 +268,7 @@ module bc_seed_gen
     end
   end
 
-  // outer bin of pos_m + d + EXT_OFFSET, limited to 0 to 4095
+  // compute the outer bin of the limited prediction
   assign prediction = $signed({3'b000, middle_hit_c[11:0]}) + $signed({difference[13], difference}) + $signed({{7{cfg_ext_offset[7]}}, cfg_ext_offset});
 
   always_comb begin
@@ -266,7 +281,7 @@ module bc_seed_gen
     end
   end
 
-  // table read, repeated for the second phase
+  // read the table, twice below eight engines
   // The repeated read keeps the table output valid for the second phase, so
   // the issue register takes it straight from the macro.
   always_ff @(posedge clk) begin
@@ -316,13 +331,13 @@ module bc_seed_gen
 
   if (TWO_PHASES) begin : g_two_phases
 
-    logic held_last;
-    logic held_retire;
+    logic repeat_last;
+    logic repeat_retire;
     logic repeat_now;
 
     // issue each seed in two phases
     assign repeat_now = issue_valid & ~issue_phase;
-    assign finish_now = repeat_now & held_last & ~held_retire;
+    assign finish_now = repeat_now & repeat_last & ~repeat_retire;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
@@ -335,7 +350,7 @@ module bc_seed_gen
         issue_last <= 1'b0;
       end else if (repeat_now) begin
         issue_phase <= 1'b1;
-        issue_last <= held_last;
+        issue_last <= repeat_last;
       end else begin
         issue_valid <= 1'b0;
       end
@@ -343,8 +358,8 @@ module bc_seed_gen
 
     always_ff @(posedge clk) begin
       if (valid_e) begin
-        held_last <= stage_e.last;
-        held_retire <= stage_e.retire;
+        repeat_last <= stage_e.last;
+        repeat_retire <= stage_e.retire;
       end
     end
 

@@ -59,8 +59,6 @@ module blackcap_rms
   logic            retire_valid;
   logic [5:0]      retire_tag;
   logic [5:0]      retire_status;
-  logic            retire_now;
-  logic [5:0]      oldest_tag;
   logic            finish_now;
   logic [7:0]      clear_slots;
 
@@ -323,8 +321,6 @@ module blackcap_rms
     .retire_valid(retire_valid),
     .retire_tag(retire_tag),
     .retire_status(retire_status),
-    .retire_now(retire_now),
-    .oldest_tag(oldest_tag),
     .finish_now(finish_now),
     .issue_seed(issue_seed),
     .clear_slots(clear_slots)
@@ -346,14 +342,16 @@ module blackcap_rms
     .middle_accept(first_accept[MIDDLE]),
     .middle_admit(search_admit[MIDDLE]),
     .middle_bypass(search_bypass[MIDDLE]),
+    .inner_offer_position(hit_inner_data[11:0]),
+    .middle_offer_position(hit_middle_data[11:0]),
     .inner_hit(search_hit[INNER]),
     .inner_position(search_position[INNER]),
     .inner_close(search_close[INNER]),
     .middle_hit(search_hit[MIDDLE]),
     .middle_position(search_position[MIDDLE]),
     .middle_close(search_close[MIDDLE]),
-    .retire_now(retire_now),
-    .retire_tag(oldest_tag),
+    .retire_valid(retire_valid),
+    .retire_tag(retire_tag),
     .table_valid(table_valid),
     .table_loaded(table_loaded),
     .table_tag(table_tag),
