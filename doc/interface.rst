@@ -194,9 +194,11 @@ any value clears it. A counter is updated when its record leaves the block.
 
 A new register value is used by the first seed or word that the trigger
 domain handles after the write commits. Change ``PAIR_LO``, ``PAIR_HI``,
-``EXT_OFFSET`` and ``BEND_SHIFT`` only while no event is in the block; an
-event in flight during such a write may use either value for each of its
-pairs.
+``EXT_OFFSET``, ``BEND_SHIFT``, ``SAG_WINDOW`` and ``CURV_THRESHOLD`` only
+while no event is in the block; an event in flight during such a write may
+use either value for each of its pairs and triplets. The engines read the
+window and the threshold from the broadcast's last stage, not with each
+seed, which saves about 1,000 flip-flops.
 
 Correction table
 ----------------

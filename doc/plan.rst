@@ -257,6 +257,29 @@ first and slot ``N + j`` in the second (engines ``j >= 8 - N`` idle in the
 second). The number is chosen after the first synthesis (DR-10); the cell
 counts are in the section Size.
 
+Size
+----
+
+``scripts/engine_counts.sh`` synthesizes the block at each engine count
+(Yosys and ABC mapped for delay at 8.70 ns on the slow library, before scan
+insertion; the macros are not counted). Run at commit 3fdde46:
+
+=======  ======  ==========================
+engines  cells   standard-cell area (mm2)
+=======  ======  ==========================
+6        42,726  0.754
+7        44,858  0.784
+8        46,938  0.814
+=======  ======  ==========================
+
+Each engine costs about 2,100 cells. At 6 and 7 engines an event with 128
+pairs issues over 256 cycles, and the bench measures decision latencies of
+261 to 273 cycles, so only 8 engines keep the function. ``NUM_ENGINES`` stays
+8, and the planned size is corrected from about 31,000 to about 47,000 cells.
+The pair search is the largest unit (about 19,700 cells, 3,667 flip-flops):
+it holds the positions of the arriving event and two range tables, the
+storage that the search during arrival needs (DR-3).
+
 Engine pipeline
 ---------------
 
