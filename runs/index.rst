@@ -1,0 +1,16 @@
+Runs
+====
+
+One row for each flow run that decided something. Setup figures are at
+slow_1p08V_125C with 5% derates and 0.26 ns uncertainty, with ideal clocks
+before the tree; hold is at fast_1p32V_m40C. Area is the placed
+standard-cell area.
+
+=====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================
+run    commit       stage reached   WNS (ns)     TNS (ns)      hold (ns)   overflow  DRC    area (mm2)   record
+=====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================
+fit    bring-up     floorplan       n/a          n/a           n/a         n/a       n/a    n/a          :doc:`floorplan-fit-check`
+pin    bring-up     check           n/a          n/a           n/a         n/a       n/a    n/a          :doc:`check-floorplan-bad-pin`
+p1     pre-bdf0dfd  detail place    -9.906       -27,054.6     -0.175      n/a       n/a    1.117        :doc:`placed-first`
+p2     3fdde46      detail place    -1.341       -271.4        -0.186      n/a       n/a    1.183        :doc:`placed-first`
+=====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================
