@@ -43,7 +43,7 @@ scan-capture:
 
 # Check that no hit port reaches a ready output through logic
 ready-path: flow-ci
-	CHECK_DB=$(FLOW_BUILD)/5_1_global_place.odb $(OPENROAD) scripts/check_ready_path.tcl
+	READY_DB=$(FLOW_BUILD)/5_1_global_place.odb $(OPENROAD) scripts/check_ready_path.tcl
 
 # Hold the placed design's constraints to the limits
 early: flow-ci

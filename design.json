@@ -69,7 +69,7 @@
       "+test=ring_reset +pace=paced",
       "+test=both_reset +pace=random +seed=3",
       "+test=random +pace=random +seed=1",
-      "+test=random +pace=skew_inner"
+      "+test=overflow +pace=skew_middle"
     ]
   },
   "spec": "doc/plan.rst",

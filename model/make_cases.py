@@ -740,6 +740,15 @@ def sweep_frame(step, table):
     return choices[step % len(choices)]
 
 
+# The read's request rises about 8 ring_clk cycles (46 trig_clk cycles) after
+# its first byte, and the ring side sees the acknowledge about 3 ring_clk cycles
+# later. The delays step across that window, with room for the random gaps
+# between ring bytes. The reset outlasts the read's return and the first byte
+# of the next frame.
+HELD_READ_DELAYS = range(24, 128, 8)
+HELD_READ_RESET_LENGTH = 120
+
+
 def trigger_reset_case(name, which, seed):
     rng = random.Random(seed)
     builder = CaseBuilder(name)
@@ -788,6 +797,20 @@ def trigger_reset_case(name, which, seed):
         builder.barrier()
         if delay % 4 == 3:
             threshold_and_check(builder, rng, tags, 6)
+
+    # a read held across a long trigger reset while a write frame enters the node
+    if which == model.RESET_TRIG:
+        builder.note("a register read whose request is live when a long trig_rst_n asserts, then "
+                     "a write frame that enters the node during the reset; the read is repeated "
+                     "after the release and must stay a read of PAIR_HI")
+        for delay in HELD_READ_DELAYS:
+            builder.read_register(model.REG_PAIR_HI)
+            bend_shift_reset = model.RW_REGISTERS[model.REG_BEND_SHIFT][1]
+            builder.write_register(model.REG_BEND_SHIFT, bend_shift_reset)
+            builder.reset(which, length=HELD_READ_RESET_LENGTH, delay=delay)
+            builder.sync(tags.value)
+            builder.read_register(model.REG_PAIR_HI)
+            builder.barrier()
     builder.end()
     return builder
 
@@ -920,6 +943,142 @@ def random_event(rng, registers):
     return inner, middle, outer
 
 
+# window and threshold bits of both engine groups
+
+BIT_SEGMENTS = (10, 11, 12, 13, 14)
+BIT_DIFFERENCE = 100
+BIT_PREDICTED = 128 * 20 + 10
+BIT_OUTER_DELTA = 10
+BIT_SEED_STEP = 4
+WEST_SLOTS = 4
+HALF_FACTOR = 16384
+NEAR_UNIT_FACTOR = 32767
+WIDE_WINDOW = 0x7FFF
+WINDOW_PATTERNS = (0x5555, 0x2AAA)
+THRESHOLD_PATTERNS = (0x4AAA, 0x3555)
+THRESHOLD_TOP = 0x8000
+WINDOW_BITS = 15
+THRESHOLD_BITS = 16
+
+
+def curvature_of(residual, factor):
+    corrected = model.round_product(model.clamp(residual, -32768, 32767) * factor)
+    return model.scale_curvature(corrected)
+
+
+def first_residual(threshold, factor):
+    """Least residual whose |k| reaches the threshold."""
+    for residual in range(32768):
+        if abs(curvature_of(residual, factor)) >= threshold:
+            return residual
+    raise RuntimeError(f"no residual reaches |k| = {threshold}")
+
+
+def bit_settings():
+    """Window, threshold, factor and the residual of seed 1 in slot 0, for each event.
+
+    Seed 2 sees in slot j + 4 the residual that seed 1 sees in slot j, so the
+    west slots 0-3 and the east slots 4-7 are tested alike. A window event puts
+    residuals W and W + 1 into slots 0 and 1 (4 and 5), which every window bit
+    decides. A threshold event puts |k| = T - 1 and T there. The last event
+    has a threshold above every |k|, so that only its bit 15 keeps the flags off.
+    """
+    settings = []
+    for window in WINDOW_PATTERNS:
+        settings.append((window, 0, HALF_FACTOR, window))
+    for threshold in THRESHOLD_PATTERNS:
+        residual = first_residual(threshold, NEAR_UNIT_FACTOR) - 1
+        settings.append((WIDE_WINDOW, threshold, NEAR_UNIT_FACTOR, residual))
+    residual = first_residual(THRESHOLD_PATTERNS[0], NEAR_UNIT_FACTOR) - 1
+    settings.append((WIDE_WINDOW, THRESHOLD_TOP | THRESHOLD_PATTERNS[0], NEAR_UNIT_FACTOR,
+                     residual))
+    return settings
+
+
+def bit_event(segment):
+    """Two seeds into one full outer row, the second four half-strips further on."""
+    first_inner = BIT_PREDICTED - 2 * BIT_DIFFERENCE
+    inner_positions = [first_inner, first_inner + BIT_SEED_STEP]
+    middle_positions = [position + BIT_DIFFERENCE for position in inner_positions]
+    outer_positions = [BIT_PREDICTED + BIT_OUTER_DELTA + slot for slot in range(model.ROW_SLOTS)]
+    return (plain_hits(inner_positions), plain_hits(middle_positions, segment),
+            plain_hits(outer_positions))
+
+
+def group_result(seeds, rows, windows, thresholds):
+    """Flag count and best |k|, each slot with its engine group's settings."""
+    count = 0
+    best = 0
+    for seed in seeds:
+        for slot, pos_outer in enumerate(rows.get(seed.outer_bin, [])):
+            group = 0 if slot < WEST_SLOTS else 1
+            triplet = model.evaluate_triplet(seed.pos_inner, seed.pos_middle, pos_outer,
+                                             seed.factor, seed.offset, windows[group],
+                                             thresholds[group])
+            if triplet.flag:
+                count += 1
+                best = max(best, abs(triplet.curvature))
+    return count, best
+
+
+def exercised_bits(seeds, rows, window, threshold):
+    """Group, register, bit and stuck value of each bit error that changes the record."""
+    exercised = set()
+    base = group_result(seeds, rows, (window, window), (threshold, threshold))
+    for group in (0, 1):
+        for name, value, width in (("window", window, WINDOW_BITS),
+                                   ("threshold", threshold, THRESHOLD_BITS)):
+            for bit in range(width):
+                for stuck in (0, 1):
+                    changed = value | (1 << bit) if stuck else value & ~(1 << bit)
+                    if changed == value:
+                        continue
+                    windows = [window, window]
+                    thresholds = [threshold, threshold]
+                    if name == "window":
+                        windows[group] = changed
+                    else:
+                        thresholds[group] = changed
+                    if group_result(seeds, rows, windows, thresholds) != base:
+                        exercised.add((group, name, bit, stuck))
+    return exercised
+
+
+def bit_events(builder, tags):
+    """Every SAG_WINDOW and CURV_THRESHOLD bit, stuck at 0 and at 1, changes a record
+    in the west and in the east engine group."""
+    exercised = set()
+    for segment, (window, threshold, factor, residual) in zip(BIT_SEGMENTS, bit_settings()):
+        registers = {
+            model.REG_PAIR_LO: BIT_DIFFERENCE,
+            model.REG_PAIR_HI: BIT_DIFFERENCE,
+            model.REG_EXT_OFFSET: 0,
+            model.REG_BEND_SHIFT: 0,
+            model.REG_SAG_WINDOW: window,
+            model.REG_CURV_THRESHOLD: threshold,
+        }
+        entry = table_entry(factor, BIT_OUTER_DELTA - residual)
+        inner, middle, outer = bit_event(segment)
+        config = model.Config(pair_lo=BIT_DIFFERENCE, pair_hi=BIT_DIFFERENCE, ext_offset=0,
+                              bend_shift=0, sag_window=window, curv_threshold=threshold)
+        seeds, total = model.build_seeds(inner, middle, config, table_list({segment: entry}))
+        assert total == 2, "a bit event forms other than two pairs"
+        exercised |= exercised_bits(seeds, rows_of(outer), window, threshold)
+        builder.note(f"SAG_WINDOW {window:#06x}, CURV_THRESHOLD {threshold:#06x}")
+        builder.configure(registers)
+        builder.write_table(segment, entry)
+        builder.barrier()
+        builder.event(tags.next(), inner, middle, outer)
+        builder.barrier(20)
+    missing = [(group, name, bit, stuck)
+               for group in (0, 1)
+               for name, width in (("window", WINDOW_BITS), ("threshold", THRESHOLD_BITS))
+               for bit in range(width)
+               for stuck in (0, 1)
+               if (group, name, bit, stuck) not in exercised]
+    assert not missing, f"bit errors that change no record: {missing}"
+
+
 def case_random():
     rng = random.Random(1009)
     builder = CaseBuilder("random")
@@ -951,6 +1110,11 @@ def case_random():
             builder.event(tags.next(), *hits, closing=closing,
                           order=rng.sample((INNER, MIDDLE, OUTER), 3))
         builder.barrier(rng.randint(0, 30))
+
+    # window and threshold bits of both engine groups
+    builder.note("every SAG_WINDOW and CURV_THRESHOLD bit, stuck at 0 or 1, changes a flag in "
+                 "the west (slots 0-3) and the east (slots 4-7) engines")
+    bit_events(builder, tags)
     builder.end()
     return builder
 
