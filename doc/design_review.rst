@@ -7,9 +7,10 @@ plan and failed. The fixes are part of :doc:`plan` and :doc:`interface`. A
 second review covered the later changes to the ready rule, scan and pair
 selection (rows A to C).
 
-The test column names the bench run (``+test=NAME``) or the flow run that you
-run to check the fix. The status is ``written`` when that test exists in the
-bench and its cases, and ``open`` when it does not exist yet.
+The test column names the bench run (``+test=NAME``), an own check, or the
+flow run that you run to check the fix. The status is ``passes`` when that
+test exists and passes at commit 825d7a0, and ``open`` when it does not exist
+yet or has not passed.
 
 .. list-table::
    :header-rows: 1
@@ -31,7 +32,7 @@ bench and its cases, and ``open`` when it does not exist yet.
        has read its row (plan, Event control). The record is sent when it leaves
        the engines (plan, Reduction).
      - dr_cases
-     - written
+     - passes
    * - DR-2
      - A reused slot still holds outer hits of an event eight tags back in the
        same bin, and the engines evaluate them as hits of the new event.
@@ -40,7 +41,7 @@ bench and its cases, and ``open`` when it does not exist yet.
        slot-valid mask. Freeing a slot clears the occupancy of its 32 rows
        (plan, Hit ingest, Event control, Triplet engines).
      - dr_cases
-     - written
+     - passes
    * - DR-3
      - 56 inner and 48 middle hits without a partner come before 128 pairs.
        Searching for pairs after the event has closed puts the record near
@@ -50,7 +51,7 @@ bench and its cases, and ``open`` when it does not exist yet.
        hit while the hits arrive, so only the issue is left after the event
        closes (plan, Pair search).
      - saturated, workload
-     - written
+     - passes
    * - DR-4
      - Two 128-pair events 64 cycles apart. The second record leaves about 214
        cycles after its last hit, and a burst of eight events reaches about
@@ -60,7 +61,7 @@ bench and its cases, and ``open`` when it does not exist yet.
        formatter holds it until then (plan, Closing words and the ready rule,
        Decision latency).
      - saturated; every run prints ``decision_latency``
-     - written
+     - passes
    * - DR-5
      - The outer layer loses tag 17, and from then on every event pairs the
        inner and middle hits of one event with the outer hits of the next. A
@@ -71,7 +72,7 @@ bench and its cases, and ``open`` when it does not exist yet.
        ``trig_rst_n`` each ingest discards words up to its first closing word
        (plan, Hit ingest, Event control; interface, Where requests meet).
      - dr_cases, trig_reset
-     - written
+     - passes
    * - DR-6
      - A ring reset during a table write that waits for the generator lets the
        old acknowledge complete the next request. Held fields that reset change
@@ -85,7 +86,7 @@ bench and its cases, and ``open`` when it does not exist yet.
        and when they find the node busy (plan, Resets; interface, Configuration
        ring, Where requests meet, Reset lengths).
      - config_table, trig_reset, ring_reset, both_reset
-     - written
+     - passes
    * - DR-7
      - In scan shift the reset synchronizers on the chains assert the domain
        resets, and the macros read and write at random from scanned enables.
@@ -93,7 +94,8 @@ bench and its cases, and ``open`` when it does not exist yet.
      - For the whole scan test each ``bc_reset_sync`` passes its reset port
        through and every macro is disabled (plan, Scan), now selected by
        ``scan_mode`` (row B).
-     - chain flush on the final netlist; scan_capture
+     - ``tests/run_scan_capture.sh`` (passes; seen to fail on a bypass that
+       follows ``scan_en``); the chain flush on the final netlist is not written
      - open
    * - DR-8
      - At 6 engines the strip is about 2,938 um wide, but four outer macros in
@@ -102,8 +104,9 @@ bench and its cases, and ``open`` when it does not exist yet.
      - The outer macros are stacked in facing pairs at the two ends, and the
        other three macros sit in the north centre (plan, Floorplan). The
        floorplan stops with an error when the macros do not fit.
-     - floorplan fit check at the first synthesis and at RTL freeze, seen to
-       fail once on a narrow core
+     - floorplan fit check, seen to fail once on a narrow core
+       (``runs/floorplan-fit-check.rst``); the strip at 8 engines fits; the
+       run at RTL freeze is still to come
      - open
    * - DR-9
      - With one broadcast stage every engine pairs seed n with the row of seed
@@ -112,7 +115,7 @@ bench and its cases, and ``open`` when it does not exist yet.
      - The broadcast has two register stages, in line with the row read and
        capture (plan, Engine pipeline).
      - dr_cases
-     - written
+     - passes
    * - DR-10
      - At 6 engines a seed cannot rotate over the engines in one cycle. Two
        cycles a seed give an interval of about 264 cycles and lose the latency
@@ -120,8 +123,9 @@ bench and its cases, and ``open`` when it does not exist yet.
      - serious
      - Below 8 engines each seed issues over two cycles, and the count is
        chosen from the first synthesis (plan, Engine count).
-     - synthesis at 6, 7 and 8 engines with the cell counts in the plan
-     - open
+     - ``scripts/engine_counts.sh``: 42,726, 44,858 and 46,938 cells; only 8
+       engines keep the 150-cycle latency (plan, Size)
+     - passes
    * - DR-11
      - ``hit_L_ready`` falls without a clock edge when ``trig_rst_n`` asserts,
        so the formatter may count a word as sent that the block never captured.
@@ -130,7 +134,7 @@ bench and its cases, and ``open`` when it does not exist yet.
        word offered across the reset is offered again (interface, Hit
        channels).
      - trig_reset
-     - written
+     - passes
    * - DR-12
      - An asynchronous reset of the registers that drive the correction table,
        during a write, can leave a corrupted entry.
@@ -138,7 +142,7 @@ bench and its cases, and ``open`` when it does not exist yet.
      - The registers that drive the table inputs are cleared synchronously, so
        a write is done whole or not at all (plan, Resets).
      - trig_reset, both_reset
-     - written
+     - passes
    * - DR-13
      - A ``last`` word that arrives as the 65th hit is dropped, and its event
        never closes.
@@ -146,7 +150,7 @@ bench and its cases, and ``open`` when it does not exist yet.
      - A closing word closes the event even when its hit is dropped (plan, Hit
        ingest).
      - dr_cases, overflow
-     - written
+     - passes
    * - DR-14
      - The 512-word read paths keep about 1.35 ns of the planned 1.5 ns at the
        slow corner with a scan flip-flop's setup.
@@ -162,8 +166,10 @@ bench and its cases, and ``open`` when it does not exist yet.
      - ``hit_L_ready`` is a register, and each channel runs at one word a cycle
        while no event is pending and two cycles a word while one is (plan,
        Closing words and the ready rule).
-     - workload, saturated
-     - written
+     - workload, saturated (interval and latency);
+       ``scripts/check_ready_path.tcl`` finds no path from a hit port to a
+       ready output, and fails on a stub with one
+     - passes
    * - B
      - Scan capture can reset the whole trigger domain, because the reset
        bypass followed ``scan_en`` and was off in capture.
@@ -171,13 +177,16 @@ bench and its cases, and ``open`` when it does not exist yet.
      - The static ``scan_mode`` port selects the bypass of every
        ``bc_reset_sync`` and disables the macros for the whole scan test
        (plan, Scan; interface, Ports).
-     - scan_capture
-     - open
+     - ``tests/run_scan_capture.sh``: zeros held in both synchronizers with
+       ``scan_mode`` high reset neither domain; seen to fail on a bypass that
+       follows ``scan_en``
+     - passes
    * - C
      - More than 128 pairs in one event. Which 128 were kept depended on the
        order in which the layers' hits arrived.
      - serious
      - The kept pairs are the first 128 in the order of middle index, then
        inner index, whatever the arrival timing (plan, Which pairs are kept).
-     - overflow
-     - written
+     - overflow, run once with the inner layer first (``skew_inner``) and once
+       with the middle layer first (``skew_middle``) against the same records
+     - passes
