@@ -56,7 +56,7 @@ global-place: pdn
 	  "$(call settings,PLACE_DENSITY SCAN_CHAINS_TRIG SCAN_CHAINS_RING MIN_ROUTING_LAYER MAX_ROUTING_LAYER)" \
 	  $(OPENROAD) $(FLOW_DIR)/global_place.tcl
 
-# Repair, legalize and report placed timing
+# Repair, legalize and report placed timing in the flow, func and shift modes
 place: global-place
 	@$(STAGE) detail_place $(FLOW_BUILD)/5_2_detail_place.odb \
 	  "$(FLOW_BUILD)/5_1_global_place.odb $(FLOW_DIR)/detail_place.tcl $(COMMON_TCL)" \
@@ -66,7 +66,10 @@ place: global-place
 	  "$(FLOW_BUILD)/5_2_detail_place.odb $(FLOW_DIR)/image.tcl $(FLOW_DIR)/image.py" "" \
 	  bash -c '$(OPENROAD) $(FLOW_DIR)/image.tcl && klayout -zz -r $(FLOW_DIR)/image.py \
 	    -rd boxes=$(FLOW_BUILD)/placed_boxes.tsv -rd out=$(FLOW_BUILD)/placed.png'
-	@cat $(FLOW_BUILD)/reports/placed_summary.txt
+	@$(STAGE) placed_timing $(FLOW_BUILD)/reports/placed_shift_summary.txt \
+	  "$(FLOW_BUILD)/5_2_detail_place.odb $(FLOW_DIR)/placed_timing.tcl $(COMMON_TCL) $(FLOW_DIR)/blackcap_rms_func.sdc $(FLOW_DIR)/blackcap_rms_shift.sdc" "" \
+	  bash -c 'TIMING_MODE=func $(OPENROAD) $(FLOW_DIR)/placed_timing.tcl && TIMING_MODE=shift $(OPENROAD) $(FLOW_DIR)/placed_timing.tcl'
+	@cat $(FLOW_BUILD)/reports/placed_summary.txt $(FLOW_BUILD)/reports/placed_func_summary.txt $(FLOW_BUILD)/reports/placed_shift_summary.txt
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan:

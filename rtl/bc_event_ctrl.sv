@@ -51,6 +51,7 @@ module bc_event_ctrl
   // decision state
   logic issuing;
   logic decided_last;
+  logic start_waiting;
 
   // this cycle
   logic [LAYERS-1:0][5:0] head_tag;
@@ -190,16 +191,21 @@ module bc_event_ctrl
   end
 
   // hand starts and retirements to the generator
+  // A start reaches the generator two cycles after the decision, so that the
+  // search has loaded the ranges of an event whose inner or middle layer
+  // closed last.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       issuing <= 1'b0;
       decided_last <= 1'b0;
+      start_waiting <= 1'b0;
       start_valid <= 1'b0;
       retire_valid <= 1'b0;
     end else begin
       issuing <= start_now | (issuing & ~finish_now);
       decided_last <= decide;
-      start_valid <= start_now;
+      start_waiting <= start_now;
+      start_valid <= start_waiting;
       retire_valid <= retire_now;
     end
   end

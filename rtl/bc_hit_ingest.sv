@@ -15,6 +15,7 @@ module bc_hit_ingest #(
   input  logic                    pending_next,
   output logic                    closing_transfer,
   output logic                    first_check,
+  output logic                    first_slot_free,
   output logic                    first_accept,
   output logic                    port_open,
   output logic                    port_close,
@@ -55,6 +56,9 @@ module bc_hit_ingest #(
   logic                    expecting_first;
   logic                    slot_free;
   logic                    search_ok;
+  logic                    first_allowed;
+  logic                    ready_pending;
+  logic                    ready_idle;
   logic                    ready_next;
   logic                    port_hit;
   logic [6:0]              count_base;
@@ -74,24 +78,35 @@ module bc_hit_ingest #(
   // check the first word of an event
   assign first_check = hit_valid & expecting_first & ~hit_ready;
   assign slot_free = ~slot_busy[hit_data[18:16]];
+  assign first_slot_free = slot_free;
   assign search_ok = (LAYER == OUTER) | search_admit | search_bypass;
-  assign first_accept = first_check & slot_free & search_ok & (~closing_word | ~pending_next);
+  assign first_allowed = first_check & slot_free & search_ok;
+  assign first_accept = first_allowed & (~closing_word | ~pending_next);
 
   // compute ready for the next cycle
   // While an event is pending, ready rises only for a word already seen to
   // be a hit word and falls after each transfer, so each word takes two
-  // cycles and closing words wait.
+  // cycles and closing words wait. Ready is split into a part that holds
+  // while an event is pending and a part that needs no event pending,
+  // because pending_next comes late from the closing transfers of all
+  // three layers.
   always_comb begin
     if (discard) begin
-      ready_next = ~(transfer & closing_word);
+      ready_pending = ~(transfer & closing_word);
+      ready_idle = 1'b0;
     end else if (transfer) begin
-      ready_next = ~closing_word & ~pending_next;
+      ready_pending = 1'b0;
+      ready_idle = ~closing_word;
     end else if (in_event) begin
-      ready_next = ~pending_next | (hit_valid & ~closing_word);
+      ready_pending = hit_valid & ~closing_word;
+      ready_idle = 1'b1;
     end else begin
-      ready_next = hit_ready | first_accept;
+      ready_pending = hit_ready | (first_allowed & ~closing_word);
+      ready_idle = first_allowed;
     end
   end
+
+  assign ready_next = ready_pending | (ready_idle & ~pending_next);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

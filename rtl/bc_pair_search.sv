@@ -7,16 +7,14 @@ module bc_pair_search (
   input  logic [12:0] cfg_pair_hi,
   input  logic        inner_check,
   input  logic [5:0]  inner_check_tag,
-  input  logic        inner_accept,
+  input  logic        inner_slot_free,
   output logic        inner_admit,
   output logic        inner_bypass,
   input  logic        middle_check,
   input  logic [5:0]  middle_check_tag,
-  input  logic        middle_accept,
+  input  logic        middle_slot_free,
   output logic        middle_admit,
   output logic        middle_bypass,
-  input  logic [11:0] inner_offer_position,
-  input  logic [11:0] middle_offer_position,
   input  logic        inner_hit,
   input  logic [11:0] inner_position,
   input  logic        inner_close,
@@ -28,8 +26,9 @@ module bc_pair_search (
   output logic        table_valid,
   output logic        table_loaded,
   output logic [5:0]  table_tag,
-  output logic [63:0] table_nonempty,
-  input  logic [63:0] range_select,
+  input  logic        range_next,
+  output logic        range_valid,
+  output logic [5:0]  range_middle,
   output logic [6:0]  range_first,
   output logic [6:0]  range_last,
   input  logic        table_release
@@ -70,6 +69,24 @@ module bc_pair_search (
     return count;
   endfunction
 
+  // encode a one-hot vector
+  function automatic logic [5:0] one_hot_index(input logic [HITS-1:0] one_hot);
+    logic [5:0] index;
+    index = 6'd0;
+    for (int bit_index = 0; bit_index < HITS; bit_index++) begin
+      index = index | (6'(bit_index) & {6{one_hot[bit_index]}});
+    end
+    return index;
+  endfunction
+
+  // read the range of the lowest entry that is set, in a tree of selects
+  typedef struct packed {
+    logic       valid;
+    logic [5:0] middle;
+    logic [6:0] first;
+    logic [6:0] last;
+  } range_t;
+
   // search state
   logic       search_known;
   logic       search_open;
@@ -84,6 +101,18 @@ module bc_pair_search (
   logic       issuing_valid;
   logic [5:0] issuing_tag;
 
+  // staged hits, one cycle after the port registers
+  logic        inner_staged;
+  logic [11:0] inner_staged_position;
+  logic        inner_staged_close;
+  logic [12:0] inner_key_lo;
+  logic [12:0] inner_key_hi;
+  logic        middle_staged;
+  logic [11:0] middle_staged_position;
+  logic        middle_staged_close;
+  logic [12:0] middle_key_lo;
+  logic [12:0] middle_key_hi;
+
   // arriving event
   logic [6:0]            inner_count;
   logic [HITS-1:0]       inner_held;
@@ -95,10 +124,16 @@ module bc_pair_search (
   logic [HITS-1:0][6:0]  arriving_last;
   logic [HITS-1:0]       arriving_nonempty;
 
+  // middle hit being counted
+  logic            counted_valid;
+  logic [HITS-1:0] counted_entry;
+  logic [HITS-1:0] counted_below_lo;
+  logic [HITS-1:0] counted_below_hi;
+
   // issuing event
   logic [HITS-1:0][6:0] issuing_first;
   logic [HITS-1:0][6:0] issuing_last;
-  logic [HITS-1:0]      issuing_nonempty;
+  logic [HITS-1:0]      remaining;
 
   // decisions of this cycle
   logic inner_done;
@@ -132,10 +167,6 @@ module bc_pair_search (
   logic signed [14:0] inner_sum_hi;
   logic signed [14:0] middle_sum_lo;
   logic signed [14:0] middle_sum_hi;
-  logic [12:0]        inner_key_lo;
-  logic [12:0]        inner_key_hi;
-  logic [12:0]        middle_key_lo;
-  logic [12:0]        middle_key_hi;
   logic [HITS-1:0]    inner_write;
   logic [HITS-1:0]    middle_write;
   logic [HITS-1:0]    below_lo;
@@ -145,14 +176,24 @@ module bc_pair_search (
   logic [6:0]         new_first;
   logic [6:0]         new_last;
   logic               new_nonempty;
+  logic [5:0]         counted_middle;
   logic [6:0]         inner_count_next;
   logic [HITS-1:0][6:0] first_next;
   logic [HITS-1:0][6:0] last_next;
   logic [HITS-1:0]      nonempty_next;
 
+  // range read
+  range_t          read_tree [2 * HITS - 1];
+  range_t          read_range;
+  logic            late_count;
+  logic            late_keep;
+  logic [HITS-1:0] read_entry;
+
   // close the search tag
-  assign inner_done = inner_closed | inner_close | (inner_newer & ~inner_joined);
-  assign middle_done = middle_closed | middle_close | (middle_newer & ~middle_joined);
+  // The closes are staged with the hits, so that a tag closes only after
+  // its last hits have been compared.
+  assign inner_done = inner_closed | inner_staged_close | (inner_newer & ~inner_joined);
+  assign middle_done = middle_closed | middle_staged_close | (middle_newer & ~middle_joined);
   assign close_normal = search_open & inner_done & middle_done;
   assign retire_arriving = retire_valid & arriving_busy & (retire_tag == search_tag);
   assign retire_issuing = retire_valid & issuing_valid & (retire_tag == issuing_tag);
@@ -186,8 +227,12 @@ module bc_pair_search (
   assign middle_admit = middle_join | (middle_open_request & arriving_free & ~middle_blocked);
 
   // open a new search tag
-  assign inner_opens = inner_accept & inner_admit & inner_open_request;
-  assign middle_opens = middle_accept & middle_admit & middle_open_request;
+  // A first word whose slot is free opens or joins the search even while the
+  // ready rule holds it back, so that no closing transfer reaches the search
+  // state through pending_next. The word transfers later with the same tag,
+  // and the search cannot close that tag before the layer has closed it.
+  assign inner_opens = inner_slot_free & inner_admit & inner_open_request;
+  assign middle_opens = middle_slot_free & middle_admit & middle_open_request;
   assign open_now = inner_opens | middle_opens;
 
   // update the search state
@@ -209,16 +254,16 @@ module bc_pair_search (
         search_known <= 1'b1;
         search_open <= 1'b1;
         search_tag <= inner_opens ? inner_check_tag : middle_check_tag;
-        inner_joined <= inner_accept & inner_admit;
-        middle_joined <= middle_accept & middle_admit;
+        inner_joined <= inner_slot_free & inner_admit;
+        middle_joined <= middle_slot_free & middle_admit;
         inner_closed <= 1'b0;
         middle_closed <= 1'b0;
       end else begin
         search_open <= search_open & ~search_closing;
-        inner_joined <= inner_joined | (inner_accept & inner_join);
-        middle_joined <= middle_joined | (middle_accept & middle_join);
-        inner_closed <= inner_closed | inner_close;
-        middle_closed <= middle_closed | middle_close;
+        inner_joined <= inner_joined | (inner_slot_free & inner_join);
+        middle_joined <= middle_joined | (middle_slot_free & middle_join);
+        inner_closed <= inner_closed | inner_staged_close;
+        middle_closed <= middle_closed | middle_staged_close;
       end
     end
   end
@@ -240,11 +285,43 @@ module bc_pair_search (
     end
   end
 
-  // count and mark the arriving hits
+  // compute the keys of the hits in the port registers
+  // The keys are limited to 0 to 4096 so that one unsigned compare with a
+  // held 12-bit position gives the signed window test.
+  assign inner_sum_lo = $signed({3'b000, inner_position}) + $signed({{2{cfg_pair_hi[12]}}, cfg_pair_hi}) + 15'sd1;
+  assign inner_sum_hi = $signed({3'b000, inner_position}) + $signed({{2{cfg_pair_lo[12]}}, cfg_pair_lo});
+  assign middle_sum_lo = $signed({3'b000, middle_position}) - $signed({{2{cfg_pair_hi[12]}}, cfg_pair_hi});
+  assign middle_sum_hi = $signed({3'b000, middle_position}) - $signed({{2{cfg_pair_lo[12]}}, cfg_pair_lo}) + 15'sd1;
+
+  // stage the hits and closes with their keys
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      inner_staged <= 1'b0;
+      inner_staged_close <= 1'b0;
+      middle_staged <= 1'b0;
+      middle_staged_close <= 1'b0;
+    end else begin
+      inner_staged <= inner_hit;
+      inner_staged_close <= inner_close;
+      middle_staged <= middle_hit;
+      middle_staged_close <= middle_close;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    inner_staged_position <= inner_position;
+    inner_key_lo <= limit_key(inner_sum_lo);
+    inner_key_hi <= limit_key(inner_sum_hi);
+    middle_staged_position <= middle_position;
+    middle_key_lo <= limit_key(middle_sum_lo);
+    middle_key_hi <= limit_key(middle_sum_hi);
+  end
+
+  // count and mark the staged hits
   // The held hits are cleared one cycle after a new tag opens. The first hit
-  // of the new event reaches the search two cycles after the open, and no
-  // hit of the closed event comes after the open.
-  assign inner_count_next = opened ? 7'd0 : inner_count + {6'd0, inner_hit};
+  // of the new event is staged three cycles after the open, and no hit of
+  // the closed event comes after the open.
+  assign inner_count_next = opened ? 7'd0 : inner_count + {6'd0, inner_staged};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -260,64 +337,78 @@ module bc_pair_search (
     end
   end
 
-  // compute the keys of the offered hits
-  // The keys are limited to 0 to 4096 so that one unsigned compare with a
-  // held 12-bit position gives the signed window test. They are registered
-  // from the offered word every cycle, so in the cycle after a transfer they
-  // belong to the word in the port register.
-  assign inner_sum_lo = $signed({3'b000, inner_offer_position}) + $signed({{2{cfg_pair_hi[12]}}, cfg_pair_hi}) + 15'sd1;
-  assign inner_sum_hi = $signed({3'b000, inner_offer_position}) + $signed({{2{cfg_pair_lo[12]}}, cfg_pair_lo});
-  assign middle_sum_lo = $signed({3'b000, middle_offer_position}) - $signed({{2{cfg_pair_hi[12]}}, cfg_pair_hi});
-  assign middle_sum_hi = $signed({3'b000, middle_offer_position}) - $signed({{2{cfg_pair_lo[12]}}, cfg_pair_lo}) + 15'sd1;
-
-  always_ff @(posedge clk) begin
-    inner_key_lo <= limit_key(inner_sum_lo);
-    inner_key_hi <= limit_key(inner_sum_hi);
-    middle_key_lo <= limit_key(middle_sum_lo);
-    middle_key_hi <= limit_key(middle_sum_hi);
-  end
-
   // write each hit after the held ones
-  assign inner_write = {HITS{inner_hit}} & ~inner_held & {inner_held[HITS-2:0], 1'b1};
-  assign middle_write = {HITS{middle_hit}} & ~middle_held & {middle_held[HITS-2:0], 1'b1};
+  assign inner_write = {HITS{inner_staged}} & ~inner_held & {inner_held[HITS-2:0], 1'b1};
+  assign middle_write = {HITS{middle_staged}} & ~middle_held & {middle_held[HITS-2:0], 1'b1};
 
-  // compare the arriving middle hit with every held inner hit
-  // The arriving inner hit takes the place of the next inner entry, so a pair
-  // whose hits arrive in the same cycle is counted once.
+  // compare the staged middle hit with every held inner hit
+  // The staged inner hit takes the place of the next inner entry, so a pair
+  // whose hits are staged in the same cycle is counted once.
   always_comb begin
     for (int index = 0; index < HITS; index++) begin
       if (inner_held[index]) begin
         below_lo[index] = {1'b0, inner_positions[index]} < middle_key_lo;
         below_hi[index] = {1'b0, inner_positions[index]} < middle_key_hi;
       end else begin
-        below_lo[index] = inner_write[index] & ({1'b0, inner_position} < middle_key_lo);
-        below_hi[index] = inner_write[index] & ({1'b0, inner_position} < middle_key_hi);
+        below_lo[index] = inner_write[index] & ({1'b0, inner_staged_position} < middle_key_lo);
+        below_hi[index] = inner_write[index] & ({1'b0, inner_staged_position} < middle_key_hi);
       end
     end
   end
 
-  assign new_first = thermometer_count(below_lo);
-  assign new_last = thermometer_count(below_hi);
-  assign new_nonempty = |(below_hi & ~below_lo);
+  // hold the compare for the count in the next cycle
+  // The middle hit is held from this edge on, so an inner hit staged in the
+  // next cycle pairs with it through the partner compare.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      counted_valid <= 1'b0;
+      counted_entry <= '0;
+    end else begin
+      counted_valid <= middle_staged;
+      counted_entry <= middle_write;
+    end
+  end
 
-  // compare the arriving inner hit with every held middle hit
+  always_ff @(posedge clk) begin
+    counted_below_lo <= below_lo;
+    counted_below_hi <= below_hi;
+  end
+
+  // count the inner hits below the bounds of the counted middle hit
+  assign new_first = thermometer_count(counted_below_lo);
+  assign new_last = thermometer_count(counted_below_hi);
+  assign new_nonempty = |(counted_below_hi & ~counted_below_lo);
+
+  // compare the staged inner hit with every held middle hit
   always_comb begin
     for (int index = 0; index < HITS; index++) begin
-      partner_lo[index] = inner_hit & middle_held[index] & ({1'b0, middle_positions[index]} >= inner_key_lo);
-      partner_hi[index] = inner_hit & middle_held[index] & ({1'b0, middle_positions[index]} >= inner_key_hi);
+      partner_lo[index] = inner_staged & middle_held[index] & ({1'b0, middle_positions[index]} >= inner_key_lo);
+      partner_hi[index] = inner_staged & middle_held[index] & ({1'b0, middle_positions[index]} >= inner_key_hi);
     end
   end
 
   // compute the next ranges
+  // An inner hit staged in the cycle of the count comes after every inner
+  // hit in the count, so its bound takes precedence.
   always_comb begin
     for (int index = 0; index < HITS; index++) begin
-      if (middle_write[index]) begin
+      if (partner_lo[index]) begin
+        first_next[index] = inner_count + 7'd1;
+      end else if (counted_entry[index]) begin
         first_next[index] = new_first;
-        last_next[index] = new_last;
-        nonempty_next[index] = new_nonempty;
       end else begin
-        first_next[index] = partner_lo[index] ? inner_count + 7'd1 : arriving_first[index];
-        last_next[index] = partner_hi[index] ? inner_count + 7'd1 : arriving_last[index];
+        first_next[index] = arriving_first[index];
+      end
+      if (partner_hi[index]) begin
+        last_next[index] = inner_count + 7'd1;
+      end else if (counted_entry[index]) begin
+        last_next[index] = new_last;
+      end else begin
+        last_next[index] = arriving_last[index];
+      end
+      if (counted_entry[index]) begin
+        nonempty_next[index] = new_nonempty | (partner_hi[index] & ~partner_lo[index]);
+      end else begin
         nonempty_next[index] = arriving_nonempty[index] | (partner_hi[index] & ~partner_lo[index]);
       end
     end
@@ -327,10 +418,10 @@ module bc_pair_search (
   always_ff @(posedge clk) begin
     for (int index = 0; index < HITS; index++) begin
       if (inner_write[index]) begin
-        inner_positions[index] <= inner_position;
+        inner_positions[index] <= inner_staged_position;
       end
       if (middle_write[index]) begin
-        middle_positions[index] <= middle_position;
+        middle_positions[index] <= middle_staged_position;
       end
     end
     arriving_first <= first_next;
@@ -338,29 +429,69 @@ module bc_pair_search (
     arriving_nonempty <= nonempty_next;
   end
 
+  // count a middle hit after the copy
+  // A middle hit compared in the cycle of the copy is counted in the next
+  // cycle, straight into the issuing table. No inner hit is staged then.
+  assign late_count = table_loaded & counted_valid;
+
   // copy the ranges to the issuing table
+  // A middle hit compared in this cycle is not yet counted, so its range
+  // joins the remaining ones in the next cycle.
   always_ff @(posedge clk) begin
-    if (copy_now) begin
-      issuing_first <= first_next;
-      issuing_last <= last_next;
-      for (int index = 0; index < HITS; index++) begin
-        issuing_nonempty[index] <= nonempty_next[index] & (middle_held[index] | middle_write[index]);
+    for (int index = 0; index < HITS; index++) begin
+      if (copy_now | (late_count & counted_entry[index])) begin
+        issuing_first[index] <= first_next[index];
+        issuing_last[index] <= last_next[index];
       end
     end
   end
 
-  // read one range
+  // read the lowest remaining range
+  // Leaf 63 + n holds entry n, and each node takes its lower child when that
+  // one is valid, so six levels of selects find the lowest entry.
   always_comb begin
-    range_first = 7'd0;
-    range_last = 7'd0;
     for (int index = 0; index < HITS; index++) begin
-      range_first = range_first | (issuing_first[index] & {7{range_select[index]}});
-      range_last = range_last | (issuing_last[index] & {7{range_select[index]}});
+      read_tree[HITS - 1 + index].valid = remaining[index];
+      read_tree[HITS - 1 + index].middle = 6'(index);
+      read_tree[HITS - 1 + index].first = issuing_first[index];
+      read_tree[HITS - 1 + index].last = issuing_last[index];
+    end
+    for (int node = HITS - 2; node >= 0; node--) begin
+      read_tree[node] = read_tree[2 * node + 1].valid ? read_tree[2 * node + 1] : read_tree[2 * node + 2];
+    end
+  end
+
+  // read the late middle hit when no other range remains
+  // Its entry comes after every other held middle hit.
+  always_comb begin
+    read_range = read_tree[0];
+    if (!read_tree[0].valid) begin
+      read_range.valid = late_count & new_nonempty;
+      read_range.middle = counted_middle;
+      read_range.first = new_first;
+      read_range.last = new_last;
+    end
+  end
+
+  assign counted_middle = one_hot_index(counted_entry);
+  assign range_valid = read_range.valid;
+  assign range_middle = read_range.middle;
+  assign range_first = read_range.first;
+  assign range_last = read_range.last;
+
+  // remove each range as it is read
+  assign read_entry = {{(HITS - 1){1'b0}}, range_next & read_tree[0].valid} << read_tree[0].middle;
+  assign late_keep = late_count & ~(range_next & ~read_tree[0].valid);
+
+  always_ff @(posedge clk) begin
+    if (copy_now) begin
+      remaining <= nonempty_next & middle_held;
+    end else begin
+      remaining <= (remaining & ~read_entry) | ({HITS{late_keep}} & counted_entry & nonempty_next);
     end
   end
 
   assign table_valid = issuing_valid;
   assign table_tag = issuing_tag;
-  assign table_nonempty = issuing_nonempty;
 
 endmodule

@@ -19,8 +19,9 @@ module bc_seed_gen
   input  logic        table_valid,
   input  logic        table_loaded,
   input  logic [5:0]  table_tag,
-  input  logic [63:0] table_nonempty,
-  output logic [63:0] range_select,
+  output logic        range_next,
+  input  logic        range_valid,
+  input  logic [5:0]  range_middle,
   input  logic [6:0]  range_first,
   input  logic [6:0]  range_last,
   output logic        table_release,
@@ -53,48 +54,12 @@ module bc_seed_gen
     logic [5:0] status;
   } control_t;
 
-  // isolate the lowest set bit of eight
-  function automatic logic [7:0] lowest_of_eight(input logic [7:0] mask);
-    logic [7:0] covered;
-    covered = mask;
-    covered = covered | (covered << 1);
-    covered = covered | (covered << 2);
-    covered = covered | (covered << 4);
-    return mask & ~(covered << 1);
-  endfunction
-
-  // isolate the lowest set bit, by groups of eight
-  function automatic logic [63:0] lowest_one(input logic [63:0] mask);
-    logic [7:0]  group_any;
-    logic [7:0]  group_first;
-    logic [63:0] lowest;
-    for (int group = 0; group < 8; group++) begin
-      group_any[group] = |mask[8 * group +: 8];
-    end
-    group_first = lowest_of_eight(group_any);
-    for (int group = 0; group < 8; group++) begin
-      lowest[8 * group +: 8] = lowest_of_eight(mask[8 * group +: 8]) & {8{group_first[group]}};
-    end
-    return lowest;
-  endfunction
-
-  // encode a one-hot vector
-  function automatic logic [5:0] one_hot_index(input logic [63:0] one_hot);
-    logic [5:0] index;
-    index = 6'd0;
-    for (int bit_index = 0; bit_index < 64; bit_index++) begin
-      index = index | (6'(bit_index) & {6{one_hot[bit_index]}});
-    end
-    return index;
-  endfunction
-
   // pair iterator
   logic        armed;
   logic [5:0]  armed_tag;
   logic        running;
   logic [5:0]  event_tag;
   logic [3:0]  event_status;
-  logic [63:0] remaining;
   logic        current_valid;
   logic [5:0]  current_middle;
   logic [6:0]  current_inner;
@@ -134,7 +99,6 @@ module bc_seed_gen
   logic        pair_overflow;
   logic        next_range;
   logic        load_range;
-  logic [63:0] search_mask;
   logic        finished;
 
   // arithmetic of stage c
@@ -155,19 +119,19 @@ module bc_seed_gen
   assign emit_pair = active & current_valid & ~(TWO_PHASES & emitted_last);
   assign emit_close = start_valid & ~(start_match & current_valid);
   assign range_end = (current_inner + 7'd1) == current_end;
-  assign more_ranges = |remaining;
+  assign more_ranges = range_valid;
   assign at_limit = pair_count == 8'(MAX_PAIRS - 1);
   assign pair_last = at_limit | (range_end & ~more_ranges);
   assign pair_overflow = at_limit & (~range_end | more_ranges);
   assign finished = (emit_pair & pair_last) | (start_match & ~current_valid);
 
-  // find the next nonempty range
-  // The next range loads in the cycle of the last pair of the current one,
-  // so empty ranges cost no cycle.
+  // load the next nonempty range
+  // The search offers the lowest nonempty range that is left, and the next
+  // one loads in the cycle of the last pair of the current one, so empty
+  // ranges cost no cycle.
   assign next_range = emit_pair & range_end & ~pair_last;
   assign load_range = table_loaded | next_range;
-  assign search_mask = table_loaded ? table_nonempty : remaining;
-  assign range_select = lowest_one(search_mask);
+  assign range_next = load_range;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -191,7 +155,7 @@ module bc_seed_gen
         event_status <= start_status;
       end
       if (load_range) begin
-        current_valid <= |search_mask;
+        current_valid <= range_valid;
       end else if (emit_pair & pair_last) begin
         current_valid <= 1'b0;
       end
@@ -206,10 +170,9 @@ module bc_seed_gen
   // step through the current range
   always_ff @(posedge clk) begin
     if (load_range) begin
-      current_middle <= one_hot_index(range_select);
+      current_middle <= range_middle;
       current_inner <= range_first;
       current_end <= range_last;
-      remaining <= search_mask & ~range_select;
     end else if (emit_pair) begin
       current_inner <= current_inner + 7'd1;
     end

@@ -43,6 +43,7 @@ module blackcap_rms
   // ingest and event control
   logic [2:0]      closing_transfer;
   logic [1:0]      first_check;
+  logic [1:0]      first_slot_free;
   logic [2:0]      first_accept;
   logic [2:0][2:0] first_slot;
   logic [1:0][5:0] first_tag;
@@ -71,8 +72,9 @@ module blackcap_rms
   logic             table_valid;
   logic             table_loaded;
   logic [5:0]       table_tag;
-  logic [63:0]      table_nonempty;
-  logic [63:0]      range_select;
+  logic             range_next;
+  logic             range_valid;
+  logic [5:0]       range_middle;
   logic [6:0]       range_first;
   logic [6:0]       range_last;
   logic             table_release;
@@ -169,6 +171,7 @@ module blackcap_rms
     .pending_next(pending_next),
     .closing_transfer(closing_transfer[INNER]),
     .first_check(first_check[INNER]),
+    .first_slot_free(first_slot_free[INNER]),
     .first_accept(first_accept[INNER]),
     .port_open(port_open[INNER]),
     .port_close(port_close[INNER]),
@@ -201,6 +204,7 @@ module blackcap_rms
     .pending_next(pending_next),
     .closing_transfer(closing_transfer[MIDDLE]),
     .first_check(first_check[MIDDLE]),
+    .first_slot_free(first_slot_free[MIDDLE]),
     .first_accept(first_accept[MIDDLE]),
     .port_open(port_open[MIDDLE]),
     .port_close(port_close[MIDDLE]),
@@ -233,6 +237,7 @@ module blackcap_rms
     .pending_next(pending_next),
     .closing_transfer(closing_transfer[OUTER]),
     .first_check(),
+    .first_slot_free(),
     .first_accept(first_accept[OUTER]),
     .port_open(port_open[OUTER]),
     .port_close(port_close[OUTER]),
@@ -334,16 +339,14 @@ module blackcap_rms
     .cfg_pair_hi(cfg_pair_hi),
     .inner_check(first_check[INNER]),
     .inner_check_tag(first_tag[INNER]),
-    .inner_accept(first_accept[INNER]),
+    .inner_slot_free(first_slot_free[INNER]),
     .inner_admit(search_admit[INNER]),
     .inner_bypass(search_bypass[INNER]),
     .middle_check(first_check[MIDDLE]),
     .middle_check_tag(first_tag[MIDDLE]),
-    .middle_accept(first_accept[MIDDLE]),
+    .middle_slot_free(first_slot_free[MIDDLE]),
     .middle_admit(search_admit[MIDDLE]),
     .middle_bypass(search_bypass[MIDDLE]),
-    .inner_offer_position(hit_inner_data[11:0]),
-    .middle_offer_position(hit_middle_data[11:0]),
     .inner_hit(search_hit[INNER]),
     .inner_position(search_position[INNER]),
     .inner_close(search_close[INNER]),
@@ -355,8 +358,9 @@ module blackcap_rms
     .table_valid(table_valid),
     .table_loaded(table_loaded),
     .table_tag(table_tag),
-    .table_nonempty(table_nonempty),
-    .range_select(range_select),
+    .range_next(range_next),
+    .range_valid(range_valid),
+    .range_middle(range_middle),
     .range_first(range_first),
     .range_last(range_last),
     .table_release(table_release)
@@ -381,8 +385,9 @@ module blackcap_rms
     .table_valid(table_valid),
     .table_loaded(table_loaded),
     .table_tag(table_tag),
-    .table_nonempty(table_nonempty),
-    .range_select(range_select),
+    .range_next(range_next),
+    .range_valid(range_valid),
+    .range_middle(range_middle),
     .range_first(range_first),
     .range_last(range_last),
     .table_release(table_release),

@@ -1,0 +1,44 @@
+Placed timing met
+=================
+
+Run p3 placed the RTL of the commit that adds this record (the RTL freeze
+of the trial netlist), in ``build/flow-rtl`` with ``make place
+NUM_CORES=4``. The pair search and the seed generator were pipelined at the
+two causes that run p2 showed (:doc:`placed-first`):
+
+- The seed generator now selects the next middle hit's range a cycle ahead,
+  so the 64-way range read has a cycle of its own.
+- The pair search computes its window keys from the ingest's port register,
+  not from the port, so the 3.9 ns input delay no longer meets the
+  subtractor.
+
+The placed report::
+
+    Placed: 69455 instances, standard-cell area 1175905 um2
+    Placed: setup WNS 0.040 ns, TNS 0.000 ns at slow_1p08V_125C (limit -0.44 ns)
+    Placed: hold WNS -0.195 ns at fast_1p32V_m40C, before the clock tree and hold repair
+    Placed: setup target met
+
+The worst paths run from ``u_ingest_outer/port_word`` to
+``u_outer_bank/occupancy`` (+0.04 to +0.11 ns) and from
+``u_event_ctrl/slot_busy`` (+0.09 ns). Synthesis gave 65,229 cells
+(60,603 with the synthesis buffers removed and the ties split), 8,822
+flip-flops. The floorplan script sized the core at 3,572.16 x 892.08 um
+(aspect 4.00) and the die at 3,592.64 x 915.86 um.
+
+The bench passes all twelve runs on the same RTL: decision latency 146
+cycles at most, saturated event interval 134.61 cycles (1,076.9 engine
+cycles an event, limit 1,088).
+
+===================  ==========  ==========
+figure               p2          p3
+===================  ==========  ==========
+setup WNS (ns)       -1.341      +0.040
+setup TNS (ns)       -271.4      0.000
+instances            70,697      69,455
+cell area (mm2)      1.183       1.176
+decision latency     145         146
+event interval       133.61      134.61
+===================  ==========  ==========
+
+Hold is before the clock tree and its repair and is not judged here.
