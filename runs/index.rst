@@ -13,5 +13,5 @@ fit    bring-up     floorplan       n/a          n/a           n/a         n/a  
 pin    bring-up     check           n/a          n/a           n/a         n/a       n/a    n/a          :doc:`check-floorplan-bad-pin`
 p1     pre-bdf0dfd  detail place    -9.906       -27,054.6     -0.175      n/a       n/a    1.117        :doc:`placed-first`
 p2     3fdde46      detail place    -1.341       -271.4        -0.186      n/a       n/a    1.183        :doc:`placed-first`
-p3     RTL freeze   detail place    +0.040       0.000         -0.195      n/a       n/a    1.176        :doc:`placed-met`
+p3     4d23da2      detail place    +0.040       0.000         -0.195      n/a       n/a    1.176        :doc:`placed-met`
 =====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================

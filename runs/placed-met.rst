@@ -1,16 +1,21 @@
 Placed timing met
 =================
 
-Run p3 placed the RTL of the commit that adds this record (the RTL freeze
-of the trial netlist), in ``build/flow-rtl`` with ``make place
-NUM_CORES=4``. The pair search and the seed generator were pipelined at the
+Run p3 placed the RTL of commit 4d23da2, in ``build/flow-rtl`` with
+``make place NUM_CORES=4``. The pair search and the seed generator were pipelined at the
 two causes that run p2 showed (:doc:`placed-first`):
 
-- The seed generator now selects the next middle hit's range a cycle ahead,
-  so the 64-way range read has a cycle of its own.
-- The pair search computes its window keys from the ingest's port register,
-  not from the port, so the 3.9 ns input delay no longer meets the
-  subtractor.
+- The pair search offers the lowest nonempty range that is left, read
+  through a tree of selects, and the next range loads in the cycle of the
+  last pair of the current one, so the 64-way read has a cycle of its own
+  and empty ranges still cost no cycle.
+- The pair search computes its window keys from the ingest's port
+  registers and stages the hits one cycle, so the 3.9 ns input delay no
+  longer meets the subtractor.
+- A start reaches the generator two cycles after the decision, and the
+  ready register is split into a part that holds while an event is pending
+  and a part that needs none, since the pending state comes late from the
+  closing transfers of all three layers.
 
 The placed report::
 
