@@ -275,7 +275,10 @@ engines  cells   standard-cell area (mm2)
 Each engine costs about 2,100 cells. At 6 and 7 engines an event with 128
 pairs issues over 256 cycles, and the bench measures decision latencies of
 261 to 273 cycles, so only 8 engines keep the function. ``NUM_ENGINES`` stays
-8, and the planned size is corrected from about 31,000 to about 47,000 cells.
+8. The flow's own synthesis (hierarchical, area-mapped ABC, with the
+synthesis buffers that the flow removes before placement) gives 65,229
+cells at commit 4d23da2, and 69,455 instances are placed (run p3). The
+planned size of about 31,000 cells is corrected to about 65,000.
 The pair search is the largest unit (about 19,700 cells, 3,667 flip-flops):
 it holds the positions of the arriving event and two range tables, the
 storage that the search during arrival needs (DR-3).
