@@ -7,7 +7,7 @@ CASES_CHECK := build/cases_check
 
 # Run the README's test command
 ci: model-test cases-check bench-full xcheck scan-capture flow-ci ready-path early
-	@echo "ci: 9 passed, 0 failed"
+	@echo "ci: 8 passed, 0 failed"
 
 # Test the reference model
 model-test:
