@@ -173,8 +173,11 @@ positions of the arriving event's inner and middle hits in flip-flops. When
 a middle hit arrives, it compares its bounds with every inner position held
 so far. When an inner hit arrives, it compares it with every pending middle
 bound. A bound is final once an inner hit at or beyond it has arrived, or
-the inner layer has closed the event. Every bound is final within two cycles
-of the event's last word. The ranges go to one of two range tables; the
+the inner layer has closed the event. Hits are compared one cycle after
+the port register, and a middle hit is counted one cycle after its compare,
+so every bound is final within three cycles of the event's last word. The
+search opens on a first word whose slot is free, even while the ready rule
+still holds that word back; the word transfers later with the same tag. The ranges go to one of two range tables; the
 other holds the ranges of the event being issued.
 
 The search serves one inner and middle event at a time, identified by tag.

@@ -5,10 +5,15 @@ Run p3 placed the RTL of commit 4d23da2, in ``build/flow-rtl`` with
 ``make place NUM_CORES=4``. The pair search and the seed generator were pipelined at the
 two causes that run p2 showed (:doc:`placed-first`):
 
-- The pair search offers the lowest nonempty range that is left, read
-  through a tree of selects, and the next range loads in the cycle of the
-  last pair of the current one, so the 64-way read has a cycle of its own
-  and empty ranges still cost no cycle.
+- The mask of ranges still to issue is one register in the pair search,
+  cleared as each range is read, so no 64-bit multiplexer stands in front of
+  the read any more. The read is a six-level tree of two-way selects in
+  place of a lowest-one search and an AND-OR. The next range still loads in
+  the cycle of the current range's last pair, so empty ranges cost no
+  cycle.
+- A middle hit's 128 compare results are registered, and the count and the
+  write of the range entries follow in the next cycle, so one cycle no
+  longer carries two broadcasts across the search.
 - The pair search computes its window keys from the ingest's port
   registers and stages the hits one cycle, so the 3.9 ns input delay no
   longer meets the subtractor.
@@ -24,6 +29,11 @@ The placed report::
     Placed: hold WNS -0.195 ns at fast_1p32V_m40C, before the clock tree and hold repair
     Placed: setup target met
 
+The sign-off modes' constraints on the same database give::
+
+    Placed func: setup WNS 0.040 ns, TNS 0.000 ns at slow_1p08V_125C; hold WNS -0.195 ns at fast_1p32V_m40C before the clock tree
+    Placed shift: setup WNS 4.517 ns, TNS 0.000 ns at slow_1p08V_125C; hold WNS 0.069 ns at fast_1p32V_m40C before the clock tree
+
 The worst paths run from ``u_ingest_outer/port_word`` to
 ``u_outer_bank/occupancy`` (+0.04 to +0.11 ns) and from
 ``u_event_ctrl/slot_busy`` (+0.09 ns). Synthesis gave 65,229 cells
@@ -33,7 +43,9 @@ flip-flops. The floorplan script sized the core at 3,572.16 x 892.08 um
 
 The bench passes all twelve runs on the same RTL: decision latency 146
 cycles at most, saturated event interval 134.61 cycles (1,076.9 engine
-cycles an event, limit 1,088).
+cycles an event, limit 1,088). The first seed now issues at T+8, and a
+saturated event with 128 pairs takes exactly 136 cycles, so one more cycle
+between T and the first seed would break the interval for full events.
 
 ===================  ==========  ==========
 figure               p2          p3
