@@ -114,13 +114,131 @@ proc cluster_points {points count} {
   return $result
 }
 
+# Find the net of a buffer tree whose driver is nearest to a point
+# The tree is climbed from the given net to its first driver that is not
+# a buffer, then searched down. Nets that already drive the fanout limit
+# are passed over while others remain.
+proc nearest_tree_net {net x y} {
+  set root $net
+  while {1} {
+    set driver [$root getFirstOutput]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} break
+    set input [$inst findITerm A]
+    if {[$input getNet] eq "NULL"} break
+    set root [$input getNet]
+  }
+  set best $net
+  set best_distance -1
+  set queue [list $root]
+  while {[llength $queue] > 0} {
+    set current [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver [$current getFirstOutput]
+    set loads [expr {[llength [$current getITerms]] - 1}]
+    if {$driver ne "NULL" && $loads < $::env(CLONE_FANOUT)} {
+      lassign [$driver getAvgXY] found dx dy
+      set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $current
+        set best_distance $distance
+      }
+    }
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
+      set output [output_of $inst]
+      if {$output ne "" && [$output getNet] ne "NULL"} {
+        lappend queue [$output getNet]
+      }
+    }
+  }
+  return $best
+}
+
+# Give the clones' data input a buffer beside the original register
+# Only the buffer loads the original's input net, so its other loads keep
+# their timing. One buffer serves every clone of a register.
+set feed_buffers 0
+set feeds [dict create]
+proc feed_net {inst pin} {
+  global block feeds
+  set key "[$inst getName] [[$pin getMTerm] getName]"
+  if {[dict exists $feeds $key]} {
+    return [dict get $feeds $key]
+  }
+  incr ::feed_buffers
+  set master [[ord::get_db] findMaster $::env(CLONE_TRUNK_BUFFER)]
+  set buffer [odb::dbInst_create $block $master "clone_feed_buffer_$::feed_buffers"]
+  set net [odb::dbNet_create $block "clone_feed_net_$::feed_buffers"]
+  [$buffer findITerm A] connect [$pin getNet]
+  [$buffer findITerm X] connect $net
+  lassign [$inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  dict set feeds $key $net
+  return $net
+}
+
+# Tell the setup slack at a register's data input in ns
+proc input_slack {inst} {
+  set slack [get_property [sta::find_pin [[$inst findITerm D] getName]] slack_max]
+  return [expr {[string is double -strict $slack] ? $slack : 1e30}]
+}
+
 # Keep a load on the original register
 # Scan data inputs keep the stitched chain order.
 proc stays_on_original {iterm} {
   return [expr {[[$iterm getMTerm] getName] eq "SCD"}]
 }
 
+# Move a pin onto a net
+proc connect_to {iterm net} {
+  if {[$iterm getNet] ne $net} {
+    $iterm disconnect
+    $iterm connect $net
+  }
+}
+
+# Build a fanout tree by location
+# The loads are split into at most eight clusters, each behind a buffer at
+# its centre, until no net drives more than eight pins. A buffer that
+# drives further buffers is the larger size.
+set tree_buffers 0
+proc buffer_loads {net pins} {
+  global block
+  set fanout $::env(CLONE_FANOUT)
+  if {[llength $pins] <= $fanout} {
+    foreach iterm $pins {
+      connect_to $iterm $net
+    }
+    return
+  }
+  set points [lmap iterm $pins {concat [list $iterm] [lrange [$iterm getAvgXY] 1 2]}]
+  set count [expr {min($fanout, int(ceil(double([llength $pins]) / $fanout)))}]
+  foreach cluster [cluster_points $points $count] {
+    lassign $cluster centre members
+    if {[llength $members] == 1} {
+      connect_to [lindex $members 0] $net
+      continue
+    }
+    incr ::tree_buffers
+    set size [expr {[llength $members] > $fanout ? $::env(CLONE_TRUNK_BUFFER) : $::env(CLONE_LEAF_BUFFER)}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $size] "clone_tree_buffer_$::tree_buffers"]
+    set inner [odb::dbNet_create $block "clone_tree_net_$::tree_buffers"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+    $buffer setLocation [lindex $centre 0] [lindex $centre 1]
+    $buffer setPlacementStatus PLACED
+    buffer_loads $inner $members
+  }
+}
+
 # Find the registers to clone
+# A clone stands far from the original's input, so only registers with
+# input slack to spare are cloned.
 set candidates {}
 foreach inst [$block getInsts] {
   if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
@@ -145,6 +263,11 @@ foreach inst [$block getInsts] {
     if {$span < $span_limit && $count < $max_loads} continue
     set copies [expr {max(int(ceil(double($span) / $span_limit)), int(ceil(double($count) / $max_loads)))}]
     set copies [expr {min(max($copies, 2), $max_copies)}]
+    set slack [input_slack $inst]
+    if {$slack < $::env(CLONE_MIN_INPUT_SLACK)} {
+      puts [format "Clone: %s left alone, %.3f ns of input slack" [$inst getName] $slack]
+      continue
+    }
     lappend candidates [list $inst $output $loads $buffers $nets $span $copies]
     puts [format "Clone: %s, %d loads over %.0f um, %d copies" [$inst getName] [llength $loads] [expr {double($span) / $dbu}] $copies]
   }
@@ -179,7 +302,10 @@ estimate_parasitics -placement
 
 # Clone each register and split its loads by location
 # A clone copies every input connection of the original, scan pins too,
-# so that it holds the same value in every mode. The original keeps the
+# so that it holds the same value in every mode. Its data inputs come
+# through a buffer beside the original, its reset and scan enable from the
+# nearest net of the same buffer tree, and a tied pin gets a tie cell of
+# its own. The original keeps the
 # cluster nearest to it; each other cluster gets a clone at its centre.
 set report {}
 set cloned 0
@@ -229,10 +355,24 @@ foreach candidate $candidates {
     } else {
       incr copy
       set holder [odb::dbInst_create $block $master "${name}_clone_$copy"]
+      lassign $centre cx cy
       foreach pin [$inst getITerms] {
         if {[$pin isOutputSignal] || [$pin getNet] eq "NULL"} continue
         if {[[$pin getNet] getSigType] in {POWER GROUND}} continue
-        [$holder findITerm [[$pin getMTerm] getName]] connect [$pin getNet]
+        set pin_net [$pin getNet]
+        set driver [$pin_net getFirstOutput]
+        if {$driver ne "NULL" && [regexp {^sg13g2_tie} [[[$driver getInst] getMaster] getName]]} {
+          set tie [odb::dbInst_create $block [[$driver getInst] getMaster] "[$holder getName]_tie"]
+          set pin_net [odb::dbNet_create $block "[$holder getName]_tie_net"]
+          [$tie findITerm [[$driver getMTerm] getName]] connect $pin_net
+          $tie setLocation $cx $cy
+          $tie setPlacementStatus PLACED
+        } elseif {[[$pin getMTerm] getName] in {D SCD}} {
+          set pin_net [feed_net $inst $pin]
+        } elseif {[[$pin getMTerm] getName] in {RESET_B SCE}} {
+          set pin_net [nearest_tree_net $pin_net $cx $cy]
+        }
+        [$holder findITerm [[$pin getMTerm] getName]] connect $pin_net
       }
       set net [odb::dbNet_create $block "[$root_net getName]_clone_$copy"]
       [$holder findITerm $pin_name] connect $net
@@ -241,12 +381,7 @@ foreach candidate $candidates {
       $holder setPlacementStatus PLACED
       incr cloned
     }
-    foreach iterm $members {
-      if {[$iterm getNet] ne $net} {
-        $iterm disconnect
-        $iterm connect $net
-      }
-    }
+    buffer_loads $net $members
     lassign [$holder getLocation] hx hy
     set names [lmap iterm $members {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
     lset entry 4 end+1 [list [$holder getName] [expr {double($hx) / $dbu}] [expr {double($hy) / $dbu}] $names]
@@ -254,12 +389,26 @@ foreach candidate $candidates {
   }
   lappend report $entry
 }
-puts "Clone: $cloned clones added, $removed buffers of the old trees removed"
+puts "Clone: $cloned clones added, $removed buffers of the old trees removed, $tree_buffers buffers in the new trees, $feed_buffers input buffers"
 
 # Buffer the split nets and legalize
+# Gain buffering stops with EST-0104 on a placed netlist, and would rebuild
+# every tree, so the plain repair buffers only the nets that need it.
 global_connect
 estimate_parasitics -placement
-repair_design -buffer_gain $::env(REPAIR_BUFFER_GAIN)
+repair_design
+estimate_parasitics -placement
+
+# Repair setup on the changed nets
+# The clones add loads to their originals' input nets, which repair_design
+# splits with small buffers, so setup is repaired as at placement.
+set slack [worst_slack -corner slow -max]
+if {$slack >= -$::env(REPAIR_TIMING_MAX_MISS)} {
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+    -repair_tns $::env(REPAIR_TNS_PERCENT) -max_passes $::env(REPAIR_MAX_PASSES)
+} else {
+  puts [format "Clone: repair_timing skipped, WNS %.3f ns is beyond %.2f ns" $slack $::env(REPAIR_TIMING_MAX_MISS)]
+}
 detailed_placement
 estimate_parasitics -placement
 check_placement -verbose

@@ -14,4 +14,5 @@ pin    bring-up     check           n/a          n/a           n/a         n/a  
 p1     pre-bdf0dfd  detail place    -9.906       -27,054.6     -0.175      n/a       n/a    1.117        :doc:`placed-first`
 p2     3fdde46      detail place    -1.341       -271.4        -0.186      n/a       n/a    1.183        :doc:`placed-first`
 p3     4d23da2      detail place    +0.040       0.000         -0.195      n/a       n/a    1.176        :doc:`placed-met`
+c1     4d23da2      tree repair     -0.135       -0.9          +0.050      n/a       n/a    n/a          :doc:`cts-first`
 =====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================

@@ -1,0 +1,167 @@
+# Routed ECO
+
+# The stage runs twice. With ECO_STEP=extract it writes the parasitics of
+# the routed database; extraction drops the router's patches, so that
+# session writes no database. With ECO_STEP=repair it reads them, fixes
+# what is left and routes the changes.
+
+source [file join [file dirname [info script]] load.tcl]
+set ::clock_tree_built 1
+load_stage 7_2_detail_route
+set block [ord::get_db_block]
+set reports $build_dir/reports
+set eco_dir $build_dir/eco
+file mkdir $reports $eco_dir
+set_propagated_clock [all_clocks]
+
+# Spread of the nominal extraction rules at the slow and fast corners
+set capacitance_scale [dict create slow 1.12 fast 0.88]
+
+# Extract the parasitics and write one SPEF per corner
+# Cut resistances are the technology LEF's, since the flow's wire model
+# set other values in the database.
+if {$::env(ECO_STEP) eq "extract"} {
+  set channel [open $platform_dir/lef/sg13g2_tech.lef]
+  set lef [read $channel]
+  close $channel
+  foreach {all name body} [regexp -all -inline -line {^LAYER (\w+)\n((?:.*\n)*?)^END \1} $lef] {
+    if {[regexp -line {^\s*TYPE CUT} $body] && [regexp -line {^\s*RESISTANCE ([\d.]+) ;} $body -> ohms]} {
+      [[ord::get_db_tech] findLayer $name] setResistance $ohms
+    }
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $eco_dir/nominal.spef
+  set channel [open $eco_dir/nominal.spef]
+  set text [read $channel]
+  close $channel
+  dict for {corner scale} $capacitance_scale {
+    set channel [open $eco_dir/$corner.spef w]
+    puts -nonewline $channel [regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF"]
+    close $channel
+    puts "ECO: wrote $eco_dir/$corner.spef"
+  }
+  file delete $eco_dir/nominal.spef
+  exit
+}
+
+# Read the extracted parasitics
+# Flat names hold slashes, so the SPEF is read with another divider.
+foreach corner {slow fast} {
+  sta::set_path_divider |
+  set channel [open $eco_dir/$corner.spef]
+  set text [read $channel]
+  close $channel
+  set channel [open $eco_dir/$corner.read.spef w]
+  puts -nonewline $channel [regsub {\*DIVIDER /} $text {*DIVIDER |}]
+  close $channel
+  read_spef -corner $corner $eco_dir/$corner.read.spef
+  sta::set_path_divider /
+  file delete $eco_dir/$corner.read.spef
+}
+
+# Measure what is left
+# The violation counters of the timer crash on this design, so the
+# violators are counted in the report.
+proc electrical_violations {file} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  set channel [open $file]
+  set count [regexp -all {\(VIOLATED\)} [read $channel]]
+  close $channel
+  return $count
+}
+set slack [worst_slack -corner slow -max]
+set tns [total_negative_slack -corner slow -max]
+set hold [worst_slack -corner fast -min]
+set hold_tns [total_negative_slack -corner fast -min]
+set electrical [electrical_violations $reports/eco_electrical_before.rpt]
+puts [format "ECO: before, setup WNS %.3f ns, TNS %.1f ns at slow; hold WNS %.3f ns, TNS %.3f ns at fast" \
+  $slack $tns $hold $hold_tns]
+puts "ECO: before, $electrical slew, capacitance and fanout violations"
+
+set fix_setup [expr {$slack < 0 && $slack >= -$::env(ECO_SETUP_MAX_MISS)}]
+set fix_hold [expr {$hold < 0}]
+set fix_electrical [expr {$electrical > 0}]
+if {$slack < -$::env(ECO_SETUP_MAX_MISS)} {
+  puts [format "ECO: setup left alone, WNS %.3f ns is beyond %.2f ns" $slack $::env(ECO_SETUP_MAX_MISS)]
+}
+
+# Save the routed database unchanged when nothing is to be fixed
+if {!$fix_setup && !$fix_hold && !$fix_electrical} {
+  puts "ECO: nothing to fix"
+  save_stage 8_eco
+  exit
+}
+
+# Note each cell's master and place before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Repair on the extracted parasitics
+global_route -start_incremental
+if {$fix_electrical} {
+  repair_design
+}
+if {$fix_setup} {
+  repair_timing -setup -setup_margin 0.0 -repair_tns $::env(REPAIR_TNS_PERCENT) -max_passes $::env(REPAIR_MAX_PASSES)
+}
+if {$fix_hold} {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
+# Legalize only the new and resized cells
+# Every other cell is locked, so that its wires stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} continue
+  if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Take the wires off every net whose pins changed or moved
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+set rerouted 0
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "ECO: [expr {[sta::network_leaf_instance_count] - [dict size $before]}] cells added, $rerouted nets to route again"
+global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# Route the changes and repair their antennas
+set arguments [list -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_route_drc.rpt -verbose 1]
+detailed_route {*}$arguments
+set round 0
+while {[check_antennas] && $round < $::env(DRT_ANTENNA_ROUNDS)} {
+  incr round
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+  detailed_route {*}$arguments
+}
+check_antennas -report_file $reports/eco_antennas.rpt
+global_connect
+
+save_stage 8_eco

@@ -1,0 +1,174 @@
+# Blackcap-RMS physical flow: register cloning to hand-off views
+#
+# Each target X runs its stages after the ones before it; do-X runs only
+# its own stages, from the databases that are there.
+
+# Threads: fixed, so that routing repeats from run to run
+POST_THREADS ?= 8
+POST_OPENROAD := openroad -no_init -no_splash -exit -threads $(POST_THREADS)
+
+# Register cloning
+export CLONE_SPAN_UM ?= 700
+export CLONE_MIN_LOADS ?= 4
+export CLONE_MAX_LOADS ?= 64
+export CLONE_MAX_COPIES ?= 4
+export CLONE_MIN_INPUT_SLACK ?= 1.0
+export CLONE_FANOUT ?= 8
+export CLONE_TRUNK_BUFFER ?= sg13g2_buf_8
+export CLONE_LEAF_BUFFER ?= sg13g2_buf_4
+
+# Clock tree: leaves of at most 8 sinks, the Liberty fanout limit
+export CTS_ROOT_BUFFER ?= sg13g2_buf_16
+export CTS_BUFFERS ?= sg13g2_buf_8 sg13g2_buf_16
+export CTS_CLUSTER_SIZE ?= 8
+export CTS_CLUSTER_DIAMETER ?= 60
+export CTS_BUF_DISTANCE ?= 200
+
+# Repair after the tree
+export HOLD_SLACK_MARGIN ?= 0.05
+export REPAIR_TNS_PERCENT ?= 100
+export REPAIR_MAX_PASSES ?= 200
+
+# Routing
+export GRT_LAYER_ADJUSTMENTS ?= Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15
+export GRT_CONGESTION_ITERATIONS ?= 100
+export GRT_REPAIR ?= 0
+export GRT_ANTENNA_ITERATIONS ?= 5
+export GRT_ANTENNA_MARGIN ?= 10
+export DRT_END_ITERATION ?= 64
+export DRT_ANTENNA_ROUNDS ?= 3
+
+# ECO, extraction and fill
+export RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+export ECO_SETUP_MAX_MISS ?= 0.5
+export ECO_HOLD_MARGIN ?= 0.02
+export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# GDS
+PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
+GDS_LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
+GDS_INPUTS := $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(ADDITIONAL_GDS)
+KLAYOUT_TECH := $(FLOW_BUILD)/klayout.lyt
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
+
+POST_COMMON := $(COMMON_TCL) $(FLOW_DIR)/blackcap_rms_func.sdc
+POST_THREAD_SETTING := POST_THREADS=$(POST_THREADS)
+VIEWS := $(FLOW_BUILD)/views
+
+.PHONY: clone cts route eco finish views stages gds
+.PHONY: do-clone do-cts do-route do-eco do-finish do-views do-stages
+
+# Clone broadcast and high-fanout registers by location
+define clone_stage
+@$(STAGE) clone $(FLOW_BUILD)/5_3_clone.odb \
+  "$(FLOW_BUILD)/5_2_detail_place.odb $(FLOW_DIR)/clone.tcl $(POST_COMMON)" \
+  "$(call settings,CLONE_SPAN_UM CLONE_MIN_LOADS CLONE_MAX_LOADS CLONE_MAX_COPIES CLONE_MIN_INPUT_SLACK CLONE_FANOUT CLONE_TRUNK_BUFFER CLONE_LEAF_BUFFER SETUP_SLACK_MARGIN REPAIR_TIMING_MAX_MISS REPAIR_TNS_PERCENT REPAIR_MAX_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER) $(POST_THREAD_SETTING)" \
+  $(POST_OPENROAD) $(FLOW_DIR)/clone.tcl
+endef
+
+# Build the clock tree, then repair with the constraints read again
+define cts_stage
+@$(STAGE) cts $(FLOW_BUILD)/6_1_cts.odb \
+  "$(FLOW_BUILD)/5_3_clone.odb $(FLOW_DIR)/cts.tcl $(POST_COMMON)" \
+  "$(call settings,CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE) $(POST_THREAD_SETTING)" \
+  $(POST_OPENROAD) $(FLOW_DIR)/cts.tcl
+@$(STAGE) cts_repair $(FLOW_BUILD)/6_2_cts_repair.odb \
+  "$(FLOW_BUILD)/6_1_cts.odb $(FLOW_DIR)/cts_repair.tcl $(POST_COMMON)" \
+  "$(call settings,HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN REPAIR_TIMING_MAX_MISS REPAIR_TNS_PERCENT REPAIR_MAX_PASSES) $(POST_THREAD_SETTING)" \
+  $(POST_OPENROAD) $(FLOW_DIR)/cts_repair.tcl
+endef
+
+# Route globally, then in detail
+define route_stage
+@$(STAGE) global_route $(FLOW_BUILD)/7_1_global_route.odb \
+  "$(FLOW_BUILD)/6_2_cts_repair.odb $(FLOW_DIR)/global_route.tcl $(POST_COMMON)" \
+  "$(call settings,GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS GRT_REPAIR GRT_ANTENNA_ITERATIONS GRT_ANTENNA_MARGIN HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN REPAIR_TIMING_MAX_MISS) $(POST_THREAD_SETTING)" \
+  $(POST_OPENROAD) $(FLOW_DIR)/global_route.tcl
+@$(STAGE) detail_route $(FLOW_BUILD)/7_2_detail_route.odb \
+  "$(FLOW_BUILD)/7_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(POST_COMMON)" \
+  "$(call settings,DRT_END_ITERATION DRT_ANTENNA_ROUNDS GRT_ANTENNA_MARGIN) $(POST_THREAD_SETTING)" \
+  $(POST_OPENROAD) $(FLOW_DIR)/detail_route.tcl
+endef
+
+# Extract the routed database, then fix what is left
+define eco_stage
+@$(STAGE) eco_extract $(FLOW_BUILD)/eco/slow.spef \
+  "$(FLOW_BUILD)/7_2_detail_route.odb $(FLOW_DIR)/eco.tcl $(POST_COMMON) $(RCX_RULES)" \
+  "$(POST_THREAD_SETTING)" \
+  env ECO_STEP=extract $(POST_OPENROAD) $(FLOW_DIR)/eco.tcl
+@$(STAGE) eco $(FLOW_BUILD)/8_eco.odb \
+  "$(FLOW_BUILD)/7_2_detail_route.odb $(FLOW_BUILD)/eco/slow.spef $(FLOW_BUILD)/eco/fast.spef $(FLOW_DIR)/eco.tcl $(POST_COMMON)" \
+  "$(call settings,ECO_SETUP_MAX_MISS ECO_HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_MAX_PASSES DRT_END_ITERATION DRT_ANTENNA_ROUNDS GRT_ANTENNA_MARGIN) $(POST_THREAD_SETTING)" \
+  env ECO_STEP=repair $(POST_OPENROAD) $(FLOW_DIR)/eco.tcl
+endef
+
+# Fill, write the final database and DEF, and stream the GDS with KLayout
+define finish_stage
+@$(STAGE) finish $(FLOW_BUILD)/final.def \
+  "$(FLOW_BUILD)/8_eco.odb $(FLOW_DIR)/finish.tcl $(POST_COMMON)" \
+  "$(call settings,FILL_CELLS) $(POST_THREAD_SETTING)" \
+  $(POST_OPENROAD) $(FLOW_DIR)/finish.tcl
+@$(STAGE) stream $(FLOW_BUILD)/final.gds \
+  "$(FLOW_BUILD)/final.def $(GDS_INPUTS) $(GDS_LAYER_MAP) $(PLATFORM_DIR)/sg13g2.lyt" \
+  "$(call settings,GDS_ALLOW_EMPTY)" \
+  bash -c '$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/sg13g2.lyt \
+    --output $(KLAYOUT_TECH) --reference-dir $(FLOW_BUILD) --map-files $(GDS_LAYER_MAP) \
+    --lef-files $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef $(ADDITIONAL_LEFS) \
+    && klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FLOW_BUILD)/final.def \
+      -rd in_files="$(GDS_INPUTS)" -rd seal_file= -rd out_file=$(FLOW_BUILD)/final.gds \
+      -rd tech_file=$(KLAYOUT_TECH) -rd layer_map=$(GDS_LAYER_MAP) -r $(FLOW_HOME)/util/def2stream.py'
+endef
+
+# Write the hand-off views, one session for each corner
+define views_stage
+@$(STAGE) views_common $(VIEWS)/$(DESIGN_NAME).lef \
+  "$(FLOW_BUILD)/final.odb $(FLOW_DIR)/views.tcl $(POST_COMMON)" "$(POST_THREAD_SETTING)" \
+  env VIEW_CORNER=common $(POST_OPENROAD) $(FLOW_DIR)/views.tcl
+@$(STAGE) views_slow $(VIEWS)/$(DESIGN_NAME)_slow.lib \
+  "$(FLOW_BUILD)/final.odb $(FLOW_DIR)/views.tcl $(POST_COMMON) $(RCX_RULES)" "$(POST_THREAD_SETTING)" \
+  env VIEW_CORNER=slow $(POST_OPENROAD) $(FLOW_DIR)/views.tcl
+@$(STAGE) views_fast $(VIEWS)/$(DESIGN_NAME)_fast.lib \
+  "$(FLOW_BUILD)/final.odb $(FLOW_DIR)/views.tcl $(POST_COMMON) $(RCX_RULES)" "$(POST_THREAD_SETTING)" \
+  env VIEW_CORNER=fast $(POST_OPENROAD) $(FLOW_DIR)/views.tcl
+endef
+
+# Report the engine pipeline stage by stage
+define stages_stage
+@$(STAGE) stages $(FLOW_BUILD)/reports/engine_stages.txt \
+  "$(FLOW_BUILD)/final.odb $(FLOW_DIR)/per_stage.tcl $(POST_COMMON) $(RCX_RULES)" "$(POST_THREAD_SETTING)" \
+  $(POST_OPENROAD) $(FLOW_DIR)/per_stage.tcl
+@cat $(FLOW_BUILD)/reports/engine_stages.txt | sed -n '1,12p'
+endef
+
+clone: place
+	$(clone_stage)
+cts: clone
+	$(cts_stage)
+route: cts
+	$(route_stage)
+eco: route
+	$(eco_stage)
+finish: eco
+	$(finish_stage)
+views: finish
+	$(views_stage)
+stages: finish
+	$(stages_stage)
+
+# Run everything after placement
+gds: views stages
+
+do-clone:
+	$(clone_stage)
+do-cts:
+	$(cts_stage)
+do-route:
+	$(route_stage)
+do-eco:
+	$(eco_stage)
+do-finish:
+	$(finish_stage)
+do-views:
+	$(views_stage)
+do-stages:
+	$(stages_stage)
