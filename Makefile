@@ -4,4 +4,5 @@
 all: place
 
 include flow/flow.mk
+include flow/post.mk
 include ci.mk

@@ -23,9 +23,11 @@ proc router_markers {file} {
   return $count
 }
 
-# Route signals on Metal1 to Metal5
-set arguments [list -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/route_drc.rpt -verbose 1]
+# Route signals on Metal2 to Metal5
+# Metal1 serves the pins, as in global routing.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set arguments [list -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/route_drc.rpt -verbose 1]
 detailed_route {*}$arguments
 puts "Detailed route: [router_markers $reports/route_drc.rpt] markers"
 

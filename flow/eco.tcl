@@ -152,8 +152,9 @@ puts "ECO: [expr {[sta::network_leaf_instance_count] - [dict size $before]}] cel
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 # Route the changes and repair their antennas
-set arguments [list -bottom_routing_layer Metal1 -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_route_drc.rpt -verbose 1]
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
+  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set arguments [list -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$arguments
 set round 0
 while {[check_antennas] && $round < $::env(DRT_ANTENNA_ROUNDS)} {
