@@ -378,8 +378,28 @@ correction table sit in the north centre with about 50 um between them.
 Engines 0 to 3 sit under the west stack and 4 to 7 under the east stack;
 ingest, event control, search, generator, configuration and reduction sit in
 the centre. Hit pins are on the north edge, the decision record on the south
-edge, and the clocks, resets, ring and scan on the west edge. The figures
-of the outline are given in the README once synthesis has fixed them.
+edge, and the clocks, resets, ring and scan on the west edge. A soft
+placement blockage covers each pin channel: the placer leaves it to the
+wires of the two macros that face it, and repair buffers may still go there.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``4d23da2``: no file in ``rtl/`` has changed
+since. The outline is computed from the synthesis of that RTL, with the
+cells after scan replacement, at 52% starting utilization and 4:1
+(``flow/outline.tcl``, run ``p3``):
+
+==========================  ====================================
+standard cells after scan   1,017,189 um2 (889,237 + 127,951)
+macros                      641,750 um2
+core, computed              3,572.64 x 895.86 um (3.201 mm2)
+core, on the row grid       3,572.16 x 892.08 um (3.187 mm2)
+die (10 um margin)          3,592.64 x 915.86 um (3.290 mm2)
+==========================  ====================================
+
+A later change to the RTL needs its reason from a report, a review or a
+failing test, and a new outline from its synthesis.
 
 Power: Metal1 rails, TopMetal1 vertical and TopMetal2 horizontal straps, and
 Metal5 straps over the macros across their Metal4 supply pins. Signals use

@@ -32,3 +32,39 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; scan_in is unread and scan_out tied low in the RTL"
+
+# Clock-domain crossings (doc/plan.rst, "Clocks" and "Resets")
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_handshake.ring_request", "u_handshake.trig_acknowledge"]
+reason = "request and acknowledge of the four-phase handshake, each through two flip-flops of the receiving clock"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_trig_reset_sync.stage2"]
+to = ["u_ring_node.u_trig_state_sync.stage1"]
+reason = "the ring node learns through two ring_clk flip-flops that the trigger domain is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_handshake.held_write", "u_handshake.held_wdata", "u_handshake.held_table", "u_handshake.held_addr"]
+reason = "the request fields are held from before the request rises until the acknowledge is seen; trig_clk takes them only on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.op_rdata"]
+reason = "the read data is held from before the acknowledge rises until the request falls; ring_clk takes it only on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+from = ["trig_rst_n"]
+to = ["u_trig_reset_sync.stage1", "u_trig_reset_sync.stage2"]
+modes = ["func"]
+reason = "asynchronous assertion, release through two trig_clk flip-flops; scan_mode bypasses it for the tester"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
+modes = ["func"]
+reason = "asynchronous assertion, release through two ring_clk flip-flops; scan_mode bypasses it for the tester"
