@@ -15,4 +15,6 @@ p1     pre-bdf0dfd  detail place    -9.906       -27,054.6     -0.175      n/a  
 p2     3fdde46      detail place    -1.341       -271.4        -0.186      n/a       n/a    1.183        :doc:`placed-first`
 p3     4d23da2      detail place    +0.040       0.000         -0.195      n/a       n/a    1.176        :doc:`placed-met`
 c1     4d23da2      tree repair     -0.135       -0.9          +0.050      n/a       n/a    n/a          :doc:`cts-first`
+g1     3104a95      global route    -1.321       n/a           -0.464      3,720     n/a    n/a          :doc:`route-first`
+g2     pre-9be7761  global route    -0.612       -10.4         -0.224      0         n/a    n/a          :doc:`route-first`
 =====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================
