@@ -382,6 +382,10 @@ edge, and the clocks, resets, ring and scan on the west edge. A soft
 placement blockage covers each pin channel: the placer leaves it to the
 wires of the two macros that face it, and repair buffers may still go there.
 
+Power: Metal1 rails, TopMetal1 vertical and TopMetal2 horizontal straps, and
+Metal5 straps over the macros across their Metal4 supply pins. Signals use
+Metal1 to Metal5. The static IR drop limit is 3% of the supply.
+
 RTL freeze
 ----------
 
@@ -401,6 +405,43 @@ die (10 um margin)          3,592.64 x 915.86 um (3.290 mm2)
 A later change to the RTL needs its reason from a report, a review or a
 failing test, and a new outline from its synthesis.
 
-Power: Metal1 rails, TopMetal1 vertical and TopMetal2 horizontal straps, and
-Metal5 straps over the macros across their Metal4 supply pins. Signals use
-Metal1 to Metal5. The static IR drop limit is 3% of the supply.
+Physical flow
+-------------
+
+``make gds`` runs every stage after synthesis; each stage saves its
+database and runs again only when the content of its inputs changes
+(``flow/flow.mk``, ``flow/post.mk``).
+
+==============  ===============================================================
+stage           what it does
+==============  ===============================================================
+floorplan       outline from the cell area, macros by instance name, tracks on
+                the cells' grid (0.48 um x 0.42 um), tie cells split to 8 loads
+pins            hit ports on the north edge, record on the south edge, clocks,
+                resets, ring and scan on the west edge
+scan            flip-flops swapped for scan flip-flops before the power grid
+pdn             rails, straps and the Metal5 grid over the macros
+global place    soft blockages over the stack channels, placement, chains
+                stitched by location (8 on ``trig_clk``, 1 on ``ring_clk``)
+detail place    repair of slew, capacitance and setup, legalization
+clone           registers whose loads span more than 700 um, or have more than
+                64 loads, get up to 4 copies, each placed at its loads;
+                the list is ``reports/cloned_registers.txt``
+cts             a tree for each clock from its west-edge pin: leaves of at
+                most 8 sinks (the Liberty fanout limit), buffers every 200 um
+                along the strip, macro clock pins clustered with the registers
+repair          SDC read again with the tree built; slew, setup and hold
+                repaired at both corners
+global route    Metal2 to Metal5, no overflow allowed; diodes for antennas
+detail route    Metal2 to Metal5; two rounds of diodes for what remains
+eco             extraction, then setup and hold repair on the extracted
+                parasitics; only new and resized cells move, and only their
+                nets are routed again
+finish          fill cells (no decap), the final database, DEF and GDS
+views           abstract LEF, netlist, SDC, and SPEF and Liberty for the slow
+                and the fast corner, each corner in a session of its own
+stages          the worst path into each engine stage, at the slow corner
+==============  ===============================================================
+
+The tree builder places the trees itself; the project sets its root, leaf
+size and buffer distance but draws no trunk of its own.

@@ -118,6 +118,9 @@ define finish_stage
     && klayout -zz -rd design_name=$(DESIGN_NAME) -rd in_def=$(FLOW_BUILD)/final.def \
       -rd in_files="$(GDS_INPUTS)" -rd seal_file= -rd out_file=$(FLOW_BUILD)/final.gds \
       -rd tech_file=$(KLAYOUT_TECH) -rd layer_map=$(GDS_LAYER_MAP) -r $(FLOW_HOME)/util/def2stream.py'
+@$(STAGE) routed_image $(FLOW_BUILD)/routed.png \
+  "$(FLOW_BUILD)/final.gds $(FLOW_DIR)/routed_image.py" "" \
+  klayout -zz -r $(FLOW_DIR)/routed_image.py -rd gds=$(FLOW_BUILD)/final.gds -rd out=$(FLOW_BUILD)/routed.png
 endef
 
 # Write the hand-off views, one session for each corner
