@@ -157,7 +157,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
 set arguments [list -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_route_drc.rpt -verbose 1]
 detailed_route {*}$arguments
 set round 0
-while {[check_antennas] && $round < $::env(DRT_ANTENNA_ROUNDS)} {
+while {[check_antennas] && $round < $::env(ECO_ANTENNA_ROUNDS)} {
   incr round
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
   detailed_route {*}$arguments

@@ -6,6 +6,9 @@
 # Threads: fixed, so that routing repeats from run to run
 POST_THREADS ?= 8
 POST_OPENROAD := openroad -no_init -no_splash -exit -threads $(POST_THREADS)
+# Detailed routing runs on 6 threads, so that two runs fit the machine
+DRT_THREADS ?= 6
+DRT_OPENROAD := openroad -no_init -no_splash -exit -threads $(DRT_THREADS)
 
 # Register cloning
 export CLONE_SPAN_UM ?= 700
@@ -37,7 +40,8 @@ export GRT_REPAIR ?= 0
 export GRT_ANTENNA_ITERATIONS ?= 5
 export GRT_ANTENNA_MARGIN ?= 10
 export DRT_END_ITERATION ?= 64
-export DRT_ANTENNA_ROUNDS ?= 2
+export DRT_ANTENNA_ROUNDS ?= 1
+export ECO_ANTENNA_ROUNDS ?= 2
 
 # ECO, extraction and fill
 export RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -87,8 +91,8 @@ define route_stage
   $(POST_OPENROAD) $(FLOW_DIR)/global_route.tcl
 @$(STAGE) detail_route $(FLOW_BUILD)/7_2_detail_route.odb \
   "$(FLOW_BUILD)/7_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(POST_COMMON)" \
-  "$(call settings,DRT_END_ITERATION DRT_ANTENNA_ROUNDS GRT_ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER) $(POST_THREAD_SETTING)" \
-  $(POST_OPENROAD) $(FLOW_DIR)/detail_route.tcl
+  "$(call settings,DRT_END_ITERATION DRT_ANTENNA_ROUNDS GRT_ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER) DRT_THREADS=$(DRT_THREADS)" \
+  $(DRT_OPENROAD) $(FLOW_DIR)/detail_route.tcl
 endef
 
 # Extract the routed database, then fix what is left
@@ -99,7 +103,7 @@ define eco_stage
   env ECO_STEP=extract $(POST_OPENROAD) $(FLOW_DIR)/eco.tcl
 @$(STAGE) eco $(FLOW_BUILD)/8_eco.odb \
   "$(FLOW_BUILD)/7_2_detail_route.odb $(FLOW_BUILD)/eco/slow.spef $(FLOW_BUILD)/eco/fast.spef $(FLOW_DIR)/eco.tcl $(POST_COMMON)" \
-  "$(call settings,ECO_SETUP_MAX_MISS ECO_HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_MAX_PASSES DRT_END_ITERATION DRT_ANTENNA_ROUNDS GRT_ANTENNA_MARGIN) $(POST_THREAD_SETTING)" \
+  "$(call settings,ECO_SETUP_MAX_MISS ECO_HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_MAX_PASSES DRT_END_ITERATION ECO_ANTENNA_ROUNDS GRT_ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER) $(POST_THREAD_SETTING)" \
   env ECO_STEP=repair $(POST_OPENROAD) $(FLOW_DIR)/eco.tcl
 endef
 
