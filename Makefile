@@ -5,4 +5,5 @@ all: place
 
 include flow/flow.mk
 include flow/post.mk
+include flow/netsim.mk
 include ci.mk
