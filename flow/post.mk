@@ -45,7 +45,7 @@ export ECO_ANTENNA_ROUNDS ?= 2
 
 # ECO, extraction and fill
 export RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-export ECO_SETUP_MAX_MISS ?= 1.0
+export ECO_SETUP_MAX_MISS ?= 2.0
 export ECO_HOLD_MARGIN ?= 0.05
 export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
