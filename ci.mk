@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/blackcap_rms.toml
 CASES_CHECK := build/cases_check
 
-.PHONY: ci model-test cases cases-check bench bench-full xcheck scan-capture ready-path early
+.PHONY: ci model-test cases cases-check bench bench-full xcheck scan-capture ready-path early signoff-full
 
 # Run the README's test command
 ci: model-test cases-check bench-full xcheck scan-capture flow-ci ready-path early
@@ -48,3 +48,7 @@ ready-path: flow-ci
 # Hold the placed design's constraints to the limits
 early: flow-ci
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/5_1_global_place.odb
+
+# Run every sign-off check on the final layout and record its figures
+signoff-full:
+	signoff run $(SIGNOFF_CONFIG) --record

@@ -2,7 +2,9 @@
 
 source [file join [file dirname [info script]] load.tcl]
 set ::clock_tree_built 1
-load_stage 8_eco
+# Start from the ECO's database, or from another stage that FINISH_FROM names
+load_stage $::env(FINISH_FROM)
+puts "Finish: from $::env(FINISH_FROM)"
 set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports

@@ -49,6 +49,9 @@ export ECO_SETUP_MAX_MISS ?= 2.0
 export ECO_HOLD_MARGIN ?= 0.05
 export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
+# Finish from the ECO's database; FINISH_FROM=7_2_detail_route leaves the ECO out
+export FINISH_FROM ?= 8_eco
+
 # GDS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
 GDS_LAYER_MAP := $(PLATFORM_DIR)/sg13g2.map
@@ -60,7 +63,7 @@ POST_COMMON := $(COMMON_TCL) $(FLOW_DIR)/blackcap_rms_func.sdc
 POST_THREAD_SETTING := POST_THREADS=$(POST_THREADS)
 VIEWS := $(FLOW_BUILD)/views
 
-.PHONY: clone cts route eco finish views stages gds
+.PHONY: clone cts route eco finish views stages gds gds-routed
 .PHONY: do-clone do-cts do-route do-eco do-finish do-views do-stages
 
 # Clone broadcast and high-fanout registers by location
@@ -110,8 +113,8 @@ endef
 # Fill, write the final database and DEF, and stream the GDS with KLayout
 define finish_stage
 @$(STAGE) finish $(FLOW_BUILD)/final.def \
-  "$(FLOW_BUILD)/8_eco.odb $(FLOW_DIR)/finish.tcl $(POST_COMMON)" \
-  "$(call settings,FILL_CELLS) $(POST_THREAD_SETTING)" \
+  "$(FLOW_BUILD)/$(FINISH_FROM).odb $(FLOW_DIR)/finish.tcl $(POST_COMMON)" \
+  "$(call settings,FILL_CELLS FINISH_FROM) $(POST_THREAD_SETTING)" \
   $(POST_OPENROAD) $(FLOW_DIR)/finish.tcl
 @$(STAGE) stream $(FLOW_BUILD)/final.gds \
   "$(FLOW_BUILD)/final.def $(GDS_INPUTS) $(GDS_LAYER_MAP) $(PLATFORM_DIR)/sg13g2.lyt" \
@@ -165,6 +168,13 @@ stages: finish
 
 # Run everything after placement
 gds: views stages
+
+# Finish, views and stage report from the routed database, without the ECO
+gds-routed: FINISH_FROM = 7_2_detail_route
+gds-routed: route
+	$(finish_stage)
+	$(views_stage)
+	$(stages_stage)
 
 do-clone:
 	$(clone_stage)
