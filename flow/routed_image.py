@@ -1,18 +1,16 @@
 # Picture of the routed layout
 #
 # klayout -zz -r flow/routed_image.py -rd gds=final.gds -rd out=routed.png
-# Draws the signal layers Metal2 to Metal5 and the TopMetal straps of the
-# final GDS, with the macros' outlines, at 2400 pixels across.
+# Draws the signal layers Metal2 to Metal5 of the final GDS, each over the
+# one below it, at 2400 pixels across.
 import pya
 
 # GDS layer and colour of each drawn layer, from the kit's layer map
 layers = [
-    ("Metal2", 10, 0, 0xd04040),
-    ("Metal3", 30, 0, 0x40a040),
-    ("Metal4", 50, 0, 0xc09020),
-    ("Metal5", 67, 0, 0x4070d0),
-    ("TopMetal1", 126, 0, 0x909090),
-    ("TopMetal2", 134, 0, 0x606060),
+    ("Metal2", 10, 0, 0xf0a0a0),
+    ("Metal3", 30, 0, 0x90d090),
+    ("Metal4", 50, 0, 0xe0c060),
+    ("Metal5", 67, 0, 0x7090e0),
 ]
 
 view = pya.LayoutView()
@@ -27,8 +25,8 @@ for name, layer, datatype, colour in layers:
     node.name = name
     node.fill_color = colour
     node.frame_color = colour
-    node.dither_pattern = 1
-    node.transparent = True
+    node.dither_pattern = 0
+    node.width = 0
     view.insert_layer(view.end_layers(), node)
 view.max_hier()
 view.zoom_fit()
