@@ -9,8 +9,9 @@ selection (rows A to C).
 
 The test column names the bench run (``+test=NAME``), an own check, or the
 flow run that you run to check the fix. The status is ``passes`` when that
-test exists and passes at commit 825d7a0, and ``open`` when it does not exist
-yet or has not passed.
+test exists and passes at commit 825d7a0 (rows DR-7 and DR-8: in run r1 of
+the frozen RTL, ``runs/routed-first.rst``), and ``open`` when it does not
+exist yet or has not passed.
 
 .. list-table::
    :header-rows: 1
@@ -95,8 +96,12 @@ yet or has not passed.
        through and every macro is disabled (plan, Scan), now selected by
        ``scan_mode`` (row B).
      - ``tests/run_scan_capture.sh`` (passes; seen to fail on a bypass that
-       follows ``scan_en``); the chain flush on the final netlist is not written
-     - open
+       follows ``scan_en``); ``make chain-flush`` on the final netlist of run
+       r1: all nine chains (1,071, 7 x 1,072 and 240 flip-flops) shift out a
+       random start state and take a pattern at their listed length, seed
+       54285 (seen to fail on a short chain list and on swapped links,
+       ``make chain-flush-bad``)
+     - passes
    * - DR-8
      - At 6 engines the strip is about 2,938 um wide, but four outer macros in
        one row with their gaps need 2,991 um.
@@ -105,9 +110,10 @@ yet or has not passed.
        other three macros sit in the north centre (plan, Floorplan). The
        floorplan stops with an error when the macros do not fit.
      - floorplan fit check, seen to fail once on a narrow core
-       (``runs/floorplan-fit-check.rst``); the strip at 8 engines fits; the
-       run at RTL freeze is still to come
-     - open
+       (``runs/floorplan-fit-check.rst``); at RTL freeze (run r1) the macro
+       row needs 2,827.52 um of the core's 3,572.16 um, and the stacks
+       363.94 um of its 892.08 um height
+     - passes
    * - DR-9
      - With one broadcast stage every engine pairs seed n with the row of seed
        n-1, and a test of latency alone still passes.
@@ -157,7 +163,9 @@ yet or has not passed.
      - lesser
      - None needed, since the margin stays positive. The reading logic sits
        beside the macros in the north centre (plan, Floorplan).
-     - sign-off timing at the slow corner
+     - sign-off timing at the slow corner; in run r1 setup misses by
+       1.390 ns on other paths and the read paths are not yet reported
+       apart
      - open
    * - A
      - Holding back only the closing word cannot give ``ready`` from a register

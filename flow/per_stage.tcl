@@ -48,12 +48,17 @@ read_sdc $flow_dir/blackcap_rms_func.sdc
 set_propagated_clock [all_clocks]
 
 # Find the worst path into each stage's registers
-# Stage N registers are the s<N>_ flip-flops of every engine instance;
-# their functional data pins are the endpoints.
+# Stage N registers are the s<N>_ flip-flops of every engine instance,
+# and the flag registers for stage 9; their functional data pins are the
+# endpoints.
 set rows {}
 set details {}
 for {set stage 3} {$stage <= 9} {incr stage} {
   set pins [get_pins -quiet -hierarchical "*u_engine/s${stage}_*/D"]
+  # Synthesis names the last stage's flag register after the output
+  if {$stage == 9} {
+    lappend pins {*}[get_pins -quiet -hierarchical "*u_engine/flag*/D"]
+  }
   if {[llength $pins] == 0} {
     stage_error "no registers found for engine stage s$stage"
   }
@@ -62,11 +67,11 @@ for {set stage 3} {$stage <= 9} {incr stage} {
     stage_error "no timed path ends at engine stage s$stage"
   }
   set slack [get_property $path slack]
-  set arrival [get_property $path arrival]
-  set required [get_property $path required]
+  set points [get_property $path points]
+  set arrival [get_property [lindex $points end] arrival]
   set start [get_full_name [get_property $path startpoint]]
   set end [get_full_name [get_property $path endpoint]]
-  set launch [get_property [lindex [get_property $path points] 0] arrival]
+  set launch [get_property [lindex $points 0] arrival]
   lappend rows [list $stage [llength $pins] $slack [expr {$arrival - $launch}] $start $end]
   lappend details $stage $pins
 }

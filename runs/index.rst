@@ -4,7 +4,8 @@ Runs
 One row for each flow run that decided something. Setup figures are at
 slow_1p08V_125C with 5% derates and 0.26 ns uncertainty, with ideal clocks
 before the tree; hold is at fast_1p32V_m40C. Area is the placed
-standard-cell area.
+standard-cell area. The row of r1 gives sign-off's figures on the extracted
+final layout: its worst hold miss is at the slow corner.
 
 =====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================
 run    commit       stage reached   WNS (ns)     TNS (ns)      hold (ns)   overflow  DRC    area (mm2)   record
@@ -17,4 +18,5 @@ p3     4d23da2      detail place    +0.040       0.000         -0.195      n/a  
 c1     4d23da2      tree repair     -0.135       -0.9          +0.050      n/a       n/a    n/a          :doc:`cts-first`
 g1     3104a95      global route    -1.321       n/a           -0.464      3,720     n/a    n/a          :doc:`route-first`
 g2     pre-9be7761  global route    -0.612       -10.4         -0.224      0         n/a    n/a          :doc:`route-first`
+r1     a26a7f6      routed, no ECO  -1.390       -753.8        -0.238      0         0      1.311        :doc:`routed-first`
 =====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================
