@@ -433,10 +433,10 @@ cts             a tree for each clock from its west-edge pin: leaves of at
 repair          SDC read again with the tree built; slew, setup and hold
                 repaired at both corners
 global route    Metal2 to Metal5, no overflow allowed; diodes for antennas
-detail route    Metal2 to Metal5; two rounds of diodes for what remains
-eco             extraction, then setup and hold repair on the extracted
-                parasitics; only new and resized cells move, and only their
-                nets are routed again
+detail route    Metal2 to Metal5 on 6 threads; one round of diodes
+eco             extraction, then slew, setup and hold repair on the
+                extracted parasitics; only new and resized cells move, and
+                only their nets are routed again; two rounds of diodes
 finish          fill cells (no decap), the final database, DEF and GDS
 views           abstract LEF, netlist, SDC, and SPEF and Liberty for the slow
                 and the fast corner, each corner in a session of its own
@@ -445,3 +445,6 @@ stages          the worst path into each engine stage, at the slow corner
 
 The tree builder places the trees itself; the project sets its root, leaf
 size and buffer distance but draws no trunk of its own.
+
+``make gds-routed`` runs the finish, the views and the stage report from
+the detailed-route database, with the ECO left out.
