@@ -4,6 +4,7 @@ SIGNOFF_CONFIG := signoff/blackcap_rms.toml
 CASES_CHECK := build/cases_check
 
 .PHONY: ci model-test cases cases-check bench bench-full xcheck scan-capture ready-path early signoff-full
+.PHONY: signoff signoff-own check-final
 
 # Run the README's test command
 ci: model-test cases-check bench-full xcheck scan-capture flow-ci ready-path early
@@ -52,3 +53,23 @@ early: flow-ci
 # Run every sign-off check on the final layout and record its figures
 signoff-full:
 	signoff run $(SIGNOFF_CONFIG) --record
+
+# Rebuild everything to the GDS, the ECO included, run the sign-off command
+# on it, then the project's own checks on the same build. The target fails
+# when an own check fails, and otherwise returns the sign-off command's status.
+signoff: gds
+	@status=0; signoff run $(SIGNOFF_CONFIG) --record || status=$$?; \
+	  $(MAKE) --no-print-directory signoff-own || exit 1; \
+	  echo "signoff: the project's own checks passed; the sign-off command returned $$status"; \
+	  exit $$status
+
+# The project's own checks on the final build: chain flush and latency on the
+# final netlist, the four-state and scan-capture checks on the RTL, the
+# floorplan, utilization and scan check on the final database, and the
+# cloned-register list from it. The engine stage report is part of gds.
+signoff-own: chain-flush netlist-latency xcheck scan-capture check-final cloned-registers
+	@echo "signoff-own: 6 passed, 0 failed"
+
+# Floorplan, utilization and scan check on the final database
+check-final:
+	CHECK_DB=$(FLOW_BUILD)/final.odb $(OPENROAD) $(CURDIR)/scripts/check_floorplan.tcl

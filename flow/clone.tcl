@@ -29,30 +29,43 @@ proc output_of {inst} {
 }
 
 # Collect the loads behind a net's buffer tree
-# Buffers that repair_design added are looked through. Their instances and
-# inner nets are returned too, so that the tree can be taken down. A port
-# in the tree stops the search, because its net must stay.
+# Buffers and inverters that synthesis or repair_design added are looked
+# through. Their instances and inner nets are returned too, so that the tree
+# can be taken down. A load behind an odd number of inverters goes into the
+# inverted list. A port in the tree stops the search, because its net must
+# stay. An inverter whose tree holds a port or a scan input stays as a load.
 proc tree_of {net} {
   set loads {}
+  set inverted {}
   set buffers {}
   set nets {}
   set ports [llength [$net getBTerms]]
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
     set inst [$iterm getInst]
-    if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+    set master [[$inst getMaster] getName]
+    set output [output_of $inst]
+    if {![regexp {^sg13g2_(buf|inv)_} $master] || [$inst isDoNotTouch] ||
+        $output eq "" || [$output getNet] eq "NULL"} {
       lappend loads $iterm
       continue
     }
-    set output [output_of $inst]
-    if {$output eq "" || [$output getNet] eq "NULL"} continue
-    lassign [tree_of [$output getNet]] inner_loads inner_buffers inner_nets inner_ports
+    lassign [tree_of [$output getNet]] inner_loads inner_inverted inner_buffers inner_nets inner_ports
+    if {[string match sg13g2_inv_* $master]} {
+      set scan [lmap load [concat $inner_loads $inner_inverted] {expr {[stays_on_original $load] ? 1 : [continue]}}]
+      if {$inner_ports > 0 || [llength $scan] > 0} {
+        lappend loads $iterm
+        continue
+      }
+      lassign [list $inner_inverted $inner_loads] inner_loads inner_inverted
+    }
     lappend loads {*}$inner_loads
+    lappend inverted {*}$inner_inverted
     lappend buffers $inst {*}$inner_buffers
     lappend nets [$output getNet] {*}$inner_nets
     incr ports $inner_ports
   }
-  return [list $loads $buffers $nets $ports]
+  return [list $loads $inverted $buffers $nets $ports]
 }
 
 # Tell a register that cloning must leave alone
@@ -62,56 +75,68 @@ proc excluded_register {inst} {
   return [expr {[regexp {_sync/} $name] || [$inst isDoNotTouch]}]
 }
 
-# Group load points into clusters by k-means
-# The seeds are spread along x, the long side of the strip.
-proc cluster_points {points count} {
-  set sorted [lsort -integer -index 1 $points]
-  set total [llength $sorted]
-  set centres {}
-  for {set k 0} {$k < $count} {incr k} {
-    set point [lindex $sorted [expr {(2 * $k + 1) * $total / (2 * $count)}]]
-    lappend centres [lrange $point 1 2]
-  }
-  for {set round 0} {$round < 20} {incr round} {
-    set groups [lrepeat $count {}]
-    foreach point $points {
-      lassign $point item x y
-      set best 0
-      set best_distance -1
-      for {set k 0} {$k < $count} {incr k} {
-        lassign [lindex $centres $k] cx cy
-        set distance [expr {abs($x - $cx) + abs($y - $cy)}]
-        if {$best_distance < 0 || $distance < $best_distance} {
-          set best $k
-          set best_distance $distance
-        }
+# Split load points into groups by location
+# Each point is {item x y}. The largest group that the test command
+# rejects is halved at the median of its longer side, until every group
+# passes or there are as many groups as the limit (0 for none). Each group
+# is returned as {{x y} items}, with its centre at the mean of its points.
+proc split_points {points test {limit 0}} {
+  set groups [list $points]
+  while {$limit == 0 || [llength $groups] < $limit} {
+    set index -1
+    set largest 1
+    set position 0
+    foreach group $groups {
+      if {[llength $group] > $largest && ![{*}$test $group]} {
+        set index $position
+        set largest [llength $group]
       }
-      lset groups $best [concat [lindex $groups $best] [list $point]]
+      incr position
     }
-    set moved {}
-    foreach group $groups centre $centres {
-      if {[llength $group] == 0} {
-        lappend moved $centre
-        continue
-      }
-      set sx 0
-      set sy 0
-      foreach point $group {
-        set sx [expr {$sx + [lindex $point 1]}]
-        set sy [expr {$sy + [lindex $point 2]}]
-      }
-      lappend moved [list [expr {$sx / [llength $group]}] [expr {$sy / [llength $group]}]]
-    }
-    if {$moved eq $centres} break
-    set centres $moved
+    if {$index < 0} break
+    set group [lindex $groups $index]
+    set xs [lmap point $group {lindex $point 1}]
+    set ys [lmap point $group {lindex $point 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $group]
+    set half [expr {[llength $sorted] / 2}]
+    set groups [lreplace $groups $index $index [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]]
   }
   set result {}
-  foreach group $groups centre $centres {
-    if {[llength $group] > 0} {
-      lappend result [list $centre [lmap point $group {lindex $point 0}]]
-    }
+  foreach group $groups {
+    set count [llength $group]
+    set cx [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / $count}]
+    set cy [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / $count}]
+    lappend result [list [list $cx $cy] [lmap point $group {lindex $point 0}]]
   }
   return $result
+}
+
+# Tell whether a group of points holds at most a number of points
+proc at_most {capacity group} {
+  return [expr {[llength $group] <= $capacity}]
+}
+
+# Tell whether one copy can drive a group of loads through one leaf level
+# Its leaf cells, one for each eight loads of a polarity, must leave a
+# pin of the fanout limit free for the scan output or a feed buffer, and
+# the loads must lie within the span limit.
+proc copy_fits {group} {
+  global span_limit max_loads inverted_load
+  set fanout $::env(CLONE_FANOUT)
+  set flipped [llength [lmap point $group {expr {[info exists inverted_load([lindex $point 0])] ? 1 : [continue]}}]]
+  set straight [expr {[llength $group] - $flipped}]
+  set leaves [expr {($straight + $fanout - 1) / $fanout + ($flipped + $fanout - 1) / $fanout}]
+  set xs [lmap point $group {lindex $point 1}]
+  set ys [lmap point $group {lindex $point 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {$leaves < $fanout && [llength $group] <= $max_loads && $span <= $span_limit}]
+}
+
+# Give a pin list its location points
+proc points_of {pins} {
+  return [lmap iterm $pins {concat [list $iterm] [lrange [$iterm getAvgXY] 1 2]}]
 }
 
 # Find the net of a buffer tree whose driver is nearest to a point
@@ -158,12 +183,12 @@ proc nearest_tree_net {net x y} {
   return $best
 }
 
-# Give the clones' data input a buffer beside the original register
+# Give the clones' data input a buffer at the original register's place
 # Only the buffer loads the original's input net, so its other loads keep
 # their timing. One buffer serves every clone of a register.
 set feed_buffers 0
 set feeds [dict create]
-proc feed_net {inst pin} {
+proc feed_net {inst pin x y} {
   global block feeds
   set key "[$inst getName] [[$pin getMTerm] getName]"
   if {[dict exists $feeds $key]} {
@@ -175,7 +200,6 @@ proc feed_net {inst pin} {
   set net [odb::dbNet_create $block "clone_feed_net_$::feed_buffers"]
   [$buffer findITerm A] connect [$pin getNet]
   [$buffer findITerm X] connect $net
-  lassign [$inst getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   dict set feeds $key $net
@@ -202,43 +226,54 @@ proc connect_to {iterm net} {
   }
 }
 
-# Build a fanout tree by location
-# The loads are split into at most eight clusters, each behind a buffer at
-# its centre, until no net drives more than eight pins. A buffer that
-# drives further buffers is the larger size.
+# Place a buffer or inverter that drives a new net
 set tree_buffers 0
-proc buffer_loads {net pins} {
+proc tree_cell {master net centre} {
   global block
+  incr ::tree_buffers
+  set cell [odb::dbInst_create $block [[ord::get_db] findMaster $master] "clone_tree_buffer_$::tree_buffers"]
+  set inner [odb::dbNet_create $block "clone_tree_net_$::tree_buffers"]
+  [$cell findITerm A] connect $net
+  [output_of $cell] connect $inner
+  $cell setLocation [lindex $centre 0] [lindex $centre 1]
+  $cell setPlacementStatus PLACED
+  return $inner
+}
+
+# Build a fanout tree by location
+# The loads are split into groups of at most eight, each behind a leaf
+# cell at its centre. Only when there are more than eight groups does a
+# level of larger buffers go above them. Inverted loads get an inverter
+# as their leaf cell, so the inversion that the old tree held is kept.
+proc buffer_loads {net pins inverted} {
   set fanout $::env(CLONE_FANOUT)
-  if {[llength $pins] <= $fanout} {
-    foreach iterm $pins {
-      connect_to $iterm $net
-    }
-    return
+  set leaf [expr {$inverted ? $::env(CLONE_LEAF_INVERTER) : $::env(CLONE_LEAF_BUFFER)}]
+  if {[llength $pins] == 0} return
+  set capacity $fanout
+  while {[llength $pins] > $capacity * $fanout} {
+    set capacity [expr {$capacity * $fanout}]
   }
-  set points [lmap iterm $pins {concat [list $iterm] [lrange [$iterm getAvgXY] 1 2]}]
-  set count [expr {min($fanout, int(ceil(double([llength $pins]) / $fanout)))}]
-  foreach cluster [cluster_points $points $count] {
-    lassign $cluster centre members
-    if {[llength $members] == 1} {
+  foreach group [split_points [points_of $pins] [list at_most $capacity]] {
+    lassign $group centre members
+    if {[llength $members] == 1 && !$inverted} {
       connect_to [lindex $members 0] $net
-      continue
+    } elseif {[llength $members] <= $fanout} {
+      set inner [tree_cell $leaf $net $centre]
+      foreach iterm $members {
+        connect_to $iterm $inner
+      }
+    } else {
+      buffer_loads [tree_cell $::env(CLONE_TRUNK_BUFFER) $net $centre] $members $inverted
     }
-    incr ::tree_buffers
-    set size [expr {[llength $members] > $fanout ? $::env(CLONE_TRUNK_BUFFER) : $::env(CLONE_LEAF_BUFFER)}]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $size] "clone_tree_buffer_$::tree_buffers"]
-    set inner [odb::dbNet_create $block "clone_tree_net_$::tree_buffers"]
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $inner
-    $buffer setLocation [lindex $centre 0] [lindex $centre 1]
-    $buffer setPlacementStatus PLACED
-    buffer_loads $inner $members
   }
 }
 
 # Find the registers to clone
 # A clone stands far from the original's input, so only registers with
-# input slack to spare are cloned.
+# input slack to spare are cloned. The loads are split until each copy
+# drives them through one level of leaf cells, within the span limit.
+# A register that would need more than CLONE_MAX_COPIES copies gets that
+# many, and repair_design buffers what is left.
 set candidates {}
 foreach inst [$block getInsts] {
   if {![regexp {^sg13g2_s?df} [[$inst getMaster] getName]]} continue
@@ -247,9 +282,9 @@ foreach inst [$block getInsts] {
     if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
     set net [$output getNet]
     if {[$net isDoNotTouch]} continue
-    lassign [tree_of $net] loads buffers nets ports
+    lassign [tree_of $net] loads inverted buffers nets ports
     if {$ports > 0} continue
-    set movable [lmap iterm $loads {expr {[stays_on_original $iterm] ? [continue] : $iterm}}]
+    set movable [lmap iterm [concat $loads $inverted] {expr {[stays_on_original $iterm] ? [continue] : $iterm}}]
     set count [llength $movable]
     if {$count < $min_loads} continue
     set xs {}
@@ -261,26 +296,33 @@ foreach inst [$block getInsts] {
     }
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     if {$span < $span_limit && $count < $max_loads} continue
-    set copies [expr {max(int(ceil(double($span) / $span_limit)), int(ceil(double($count) / $max_loads)))}]
-    set copies [expr {min(max($copies, 2), $max_copies)}]
     set slack [input_slack $inst]
     if {$slack < $::env(CLONE_MIN_INPUT_SLACK)} {
       puts [format "Clone: %s left alone, %.3f ns of input slack" [$inst getName] $slack]
       continue
     }
-    lappend candidates [list $inst $output $loads $buffers $nets $span $copies]
-    puts [format "Clone: %s, %d loads over %.0f um, %d copies" [$inst getName] [llength $loads] [expr {double($span) / $dbu}] $copies]
+    foreach iterm $inverted {
+      set inverted_load($iterm) 1
+    }
+    set groups [split_points [points_of $movable] copy_fits $max_copies]
+    lappend candidates [list $inst $output $loads $inverted $buffers $nets $span $groups]
+    puts [format "Clone: %s, %d loads (%d inverted) over %.0f um, %d copies%s" [$inst getName] \
+      [expr {[llength $loads] + [llength $inverted]}] [llength $inverted] [expr {double($span) / $dbu}] [llength $groups] \
+      [expr {[llength $groups] == $max_copies ? ", the limit" : ""}]]
   }
 }
 puts "Clone: [llength $candidates] registers to clone"
 
 # Take down the old buffer trees
 # Every load goes straight onto the register's net first, so that a clone
-# copies the input nets that stay.
+# copies the input nets that stay. Inverted loads go behind one inverter
+# beside the register, because a clone of another register may copy one
+# of them as its data input before they reach their own leaf inverter.
 set removed 0
+set polarity_inverters {}
 foreach candidate $candidates {
-  lassign $candidate inst output loads buffers nets span copies
-  foreach iterm $loads {
+  lassign $candidate inst output loads inverted buffers nets span clusters
+  foreach iterm [concat $loads $inverted] {
     $iterm disconnect
   }
   foreach buffer $buffers {
@@ -293,6 +335,14 @@ foreach candidate $candidates {
   foreach iterm $loads {
     $iterm connect [$output getNet]
   }
+  if {[llength $inverted] > 0} {
+    lassign [$inst getLocation] x y
+    set net [tree_cell $::env(CLONE_LEAF_INVERTER) [$output getNet] [list $x $y]]
+    lappend polarity_inverters [[$net getFirstOutput] getInst]
+    foreach iterm $inverted {
+      $iterm connect $net
+    }
+  }
 }
 
 # Refresh the estimates
@@ -303,30 +353,20 @@ estimate_parasitics -placement
 # Clone each register and split its loads by location
 # A clone copies every input connection of the original, scan pins too,
 # so that it holds the same value in every mode. Its data inputs come
-# through a buffer beside the original, its reset and scan enable from the
+# through a buffer at the original's first place, its reset and scan enable from the
 # nearest net of the same buffer tree, and a tied pin gets a tie cell of
-# its own. The original keeps the
-# cluster nearest to it; each other cluster gets a clone at its centre.
+# its own. The original keeps the group nearest to it and moves to its
+# centre; each other group gets a clone at its centre.
 set report {}
 set cloned 0
 foreach candidate $candidates {
-  lassign $candidate inst output loads buffers nets span copies
+  lassign $candidate inst output loads inverted buffers nets span clusters
   set name [$inst getName]
   set master [$inst getMaster]
   set root_net [$output getNet]
   set pin_name [[$output getMTerm] getName]
 
-  set points {}
-  set kept {}
-  foreach iterm $loads {
-    if {[stays_on_original $iterm]} {
-      lappend kept $iterm
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    lappend points [list $iterm $x $y]
-  }
-  set clusters [cluster_points $points $copies]
+  set kept [lmap iterm $loads {expr {[stays_on_original $iterm] ? $iterm : [continue]}}]
 
   # Give the original the cluster nearest to it
   lassign [$inst getLocation] ox oy
@@ -343,7 +383,7 @@ foreach candidate $candidates {
     incr index
   }
 
-  set entry [list $name $pin_name [llength $loads] [expr {double($span) / $dbu}] {}]
+  set entry [list $name $pin_name [expr {[llength $loads] + [llength $inverted]}] [expr {double($span) / $dbu}] {}]
   set copy 0
   set index 0
   foreach cluster $clusters {
@@ -352,6 +392,7 @@ foreach candidate $candidates {
       set holder $inst
       set net $root_net
       set members [concat $kept $members]
+      $inst setLocation [lindex $centre 0] [lindex $centre 1]
     } else {
       incr copy
       set holder [odb::dbInst_create $block $master "${name}_clone_$copy"]
@@ -368,7 +409,7 @@ foreach candidate $candidates {
           $tie setLocation $cx $cy
           $tie setPlacementStatus PLACED
         } elseif {[[$pin getMTerm] getName] in {D SCD}} {
-          set pin_net [feed_net $inst $pin]
+          set pin_net [feed_net $inst $pin $ox $oy]
         } elseif {[[$pin getMTerm] getName] in {RESET_B SCE}} {
           set pin_net [nearest_tree_net $pin_net $cx $cy]
         }
@@ -381,7 +422,8 @@ foreach candidate $candidates {
       $holder setPlacementStatus PLACED
       incr cloned
     }
-    buffer_loads $net $members
+    buffer_loads $net [lmap iterm $members {expr {[info exists inverted_load($iterm)] ? [continue] : $iterm}}] 0
+    buffer_loads $net [lmap iterm $members {expr {[info exists inverted_load($iterm)] ? $iterm : [continue]}}] 1
     lassign [$holder getLocation] hx hy
     set names [lmap iterm $members {expr {"[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"}}]
     lset entry 4 end+1 [list [$holder getName] [expr {double($hx) / $dbu}] [expr {double($hy) / $dbu}] $names]
@@ -389,7 +431,16 @@ foreach candidate $candidates {
   }
   lappend report $entry
 }
-puts "Clone: $cloned clones added, $removed buffers of the old trees removed, $tree_buffers buffers in the new trees, $feed_buffers input buffers"
+# Remove the polarity inverters that no load needs any more
+foreach cell $polarity_inverters {
+  set net [[output_of $cell] getNet]
+  if {[llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $cell
+    odb::dbNet_destroy $net
+    incr tree_buffers -1
+  }
+}
+puts "Clone: $cloned clones added, $removed buffers and inverters of the old trees removed, $tree_buffers cells in the new trees, $feed_buffers input buffers"
 
 # Buffer the split nets and legalize
 # Gain buffering stops with EST-0104 on a placed netlist, and would rebuild
@@ -413,26 +464,45 @@ detailed_placement
 estimate_parasitics -placement
 check_placement -verbose
 
+# Count the buffer and inverter levels from a net to its deepest load
+# A feed buffer counts as a load, since it drives another register's clones.
+proc tree_depth {net} {
+  set depth 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+    if {[string match clone_feed_buffer_* [$inst getName]]} continue
+    set output [output_of $inst]
+    if {$output eq "" || [$output getNet] eq "NULL"} continue
+    set depth [expr {max($depth, 1 + [tree_depth [$output getNet]])}]
+  }
+  return $depth
+}
+
 # Write the list of cloned registers with their loads
 set file [open $reports/cloned_registers.txt w]
 puts $file "Registers cloned by location at the placed stage"
-puts $file [format "Span limit %.0f um, loads %d to clone for span, %d to clone for count, at most %d copies" \
-  $::env(CLONE_SPAN_UM) $min_loads $max_loads $max_copies]
+puts $file [format "Span limit %.0f um, loads %d to clone for span, %d to clone for count, at most %d copies, %d loads a copy" \
+  $::env(CLONE_SPAN_UM) $min_loads $max_loads $max_copies $max_loads]
 puts $file [format "%d registers, %d clones" [llength $report] $cloned]
+set deepest 0
 foreach entry $report {
   lassign $entry name pin_name count span holders
   puts $file ""
   puts $file [format "register %s (%s): %d loads over %.0f um, %d copies" $name $pin_name $count $span [llength $holders]]
   foreach holder $holders {
     lassign $holder holder_name x y names
-    puts $file [format "  copy %s at (%.1f, %.1f) um, %d loads" $holder_name $x $y [llength $names]]
+    set depth [tree_depth [[[$block findInst $holder_name] findITerm $pin_name] getNet]]
+    set deepest [expr {max($deepest, $depth)}]
+    puts $file [format "  copy %s at (%.1f, %.1f) um, %d loads, %d buffer levels" $holder_name $x $y [llength $names] $depth]
     foreach load [lsort $names] {
       puts $file "    $load"
     }
   }
 }
 close $file
-puts "Clone: wrote $reports/cloned_registers.txt"
+puts "Clone: wrote $reports/cloned_registers.txt, at most $deepest buffer levels from a copy to its loads"
 
 # Report the timing change
 set slack_after [worst_slack -corner slow -max]

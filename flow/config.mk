@@ -32,11 +32,16 @@ export REMOVE_ABC_BUFFERS = 1
 
 # Floorplan: the starting utilization fixes the outline at RTL freeze
 export CORE_UTILIZATION ?= 52
+# The die fixed at RTL freeze: 52% and 4:1 from the synthesis of 4d23da2
+export DIE_WIDTH ?= 3592.64
+export DIE_HEIGHT ?= 915.86
 export CORE_ASPECT = 4
 export CORE_MARGIN = 10
 export MACRO_HALO = 10
 export MACRO_GAP = 50
 export STACK_CHANNEL = 80
+# First-stage cells of the stacked macros' pins placed in the channel (runs/stack-channel.rst)
+export STACK_FIRST_STAGES ?= 0
 export FALLBACK_CELL_AREA = 450000
 
 # Pins

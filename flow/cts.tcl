@@ -1,7 +1,9 @@
 # Clock tree
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] corners.tcl]
 load_stage 5_3_clone
+require_corner typ
 set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
@@ -25,6 +27,117 @@ clock_tree_synthesis \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
   -apply_ndr none \
   -repair_clock_nets
+
+# Move each branching clock buffer to the middle of its loads
+# The builder puts a buffer at its branch point. Where that point falls on a
+# macro, the buffer lands at the macro's edge or is legalized far off: the
+# middle ingest gate's leaf buffers sat up to 450 um from their six
+# registers, east of the middle buffer macro. Each buffer that drives two or
+# more loads and is itself driven by a clock buffer moves, leaves first, to
+# the centroid of its loads, outside every macro and its halo. Repeaters
+# (one load), the buffers at the roots and gates, and the macro tree, whose
+# clusters span the strip, stay.
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set limit [expr {$::env(CTS_BUFFER_OFFSET) * $dbu}]
+set macro_boxes {}
+foreach macro [find_macros * *] {
+  set box [$macro getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+proc clock_buffer_loads {inst} {
+  set loads {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[$load isInputSignal]} {
+        lappend loads [$load getInst]
+      }
+    }
+  }
+  return $loads
+}
+proc clock_buffer_height {inst} {
+  global heights
+  set name [$inst getName]
+  if {[dict exists $heights $name]} {
+    return [dict get $heights $name]
+  }
+  set height 0
+  foreach load [clock_buffer_loads $inst] {
+    if {[string match clkbuf_* [$load getName]]} {
+      set height [expr {max($height, [clock_buffer_height $load] + 1)}]
+    }
+  }
+  dict set heights [$inst getName] $height
+  return $height
+}
+set heights [dict create]
+set branches {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set loads [clock_buffer_loads $inst]
+  if {[llength $loads] < 2} continue
+  set drives_macro 0
+  foreach load $loads {
+    if {[[$load getMaster] isBlock]} {
+      set drives_macro 1
+    }
+  }
+  if {$drives_macro} continue
+  set driver ""
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [[$other getInst] getName]
+        }
+      }
+    }
+  }
+  if {![string match clkbuf_* $driver]} continue
+  lappend branches [list $inst [clock_buffer_height $inst]]
+}
+set moved 0
+set moved_distance 0.0
+foreach entry [lsort -integer -index 1 $branches] {
+  set inst [lindex $entry 0]
+  set loads [clock_buffer_loads $inst]
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    lassign [center $load] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  set x [expr {round($x / [llength $loads])}]
+  set y [expr {round($y / [llength $loads])}]
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set exits [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -integer -index 0 $exits] 0] -> x y
+  }
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  lassign [center $inst] old_x old_y
+  set distance [expr {abs($x - $old_x) + abs($y - $old_y)}]
+  if {$distance <= $limit} continue
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  incr moved
+  set moved_distance [expr {max($moved_distance, double($distance) / $dbu)}]
+}
+puts [format "Tree: %d of %d branching buffers moved to their loads, at most %.0f um" \
+  $moved [llength $branches] $moved_distance]
 
 # Legalize the tree buffers
 set_propagated_clock [all_clocks]
@@ -74,6 +187,23 @@ dict for {clock pins} [::clock_arrival::latencies] {
   }
 }
 close $file
+
+# Report the clock pin slew at every corner
+# Sign-off judges it at the typical corner against its clock slew limit.
+foreach corner {slow typ fast} {
+  report_clock_pin_slew $corner $::env(CTS_MAX_CLOCK_SLEW)
+}
+
+# List the longest clock nets
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  set box [$net getTermBBox]
+  lappend clock_nets [list [$net getName] [expr {double([$box dx] + [$box dy]) / $dbu}] [llength [$net getITerms]]]
+}
+foreach entry [lrange [lsort -real -decreasing -index 1 $clock_nets] 0 4] {
+  puts [format "Tree: clock net %s, %.0f um half perimeter, %d pins" {*}$entry]
+}
 
 set slack [worst_slack -corner slow -max]
 set hold [worst_slack -corner fast -min]

@@ -14,8 +14,8 @@ set eco_dir $build_dir/eco
 file mkdir $reports $eco_dir
 set_propagated_clock [all_clocks]
 
-# Spread of the nominal extraction rules at the slow and fast corners
-set capacitance_scale [dict create slow 1.12 fast 0.88]
+# Spread of the nominal extraction rules at each corner, as sign-off scales it
+set capacitance_scale [dict create slow 1.12 typ 1.0 fast 0.88]
 
 # Extract the parasitics and write one SPEF per corner
 # Cut resistances are the technology LEF's, since the flow's wire model
@@ -47,7 +47,7 @@ if {$::env(ECO_STEP) eq "extract"} {
 
 # Read the extracted parasitics
 # Flat names hold slashes, so the SPEF is read with another divider.
-foreach corner {slow fast} {
+foreach corner [flow_corners] {
   sta::set_path_divider |
   set channel [open $eco_dir/$corner.spef]
   set text [read $channel]
@@ -72,10 +72,10 @@ proc electrical_violations {file} {
 }
 set slack [worst_slack -corner slow -max]
 set tns [total_negative_slack -corner slow -max]
-set hold [worst_slack -corner fast -min]
+set hold [tcl::mathfunc::min {*}[lmap corner [flow_corners] {worst_slack -corner $corner -min}]]
 set hold_tns [total_negative_slack -corner fast -min]
 set electrical [electrical_violations $reports/eco_electrical_before.rpt]
-puts [format "ECO: before, setup WNS %.3f ns, TNS %.1f ns at slow; hold WNS %.3f ns, TNS %.3f ns at fast" \
+puts [format "ECO: before, setup WNS %.3f ns, TNS %.1f ns at slow; hold WNS %.3f ns over the corners, TNS %.3f ns at fast" \
   $slack $tns $hold $hold_tns]
 puts "ECO: before, $electrical slew, capacitance and fanout violations"
 

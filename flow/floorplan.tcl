@@ -57,13 +57,22 @@ proc split_tie_nets {limit} {
 }
 split_tie_nets 8
 
-# Size the core from the cell area after scan replacement
+# Size the die
+# The outline was fixed at RTL freeze from that synthesis at the starting
+# utilization and aspect ratio (doc/plan.rst, RTL freeze). DIE_WIDTH and
+# DIE_HEIGHT hold it, so that a later RTL change is absorbed inside it;
+# the core is the die less the margin, cut to whole rows and sites. The
+# outline computed from the present synthesis is printed for comparison.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 lassign [compute_outline $utilization $::env(CORE_ASPECT)] core_width core_height cell_area
 set margin $::env(CORE_MARGIN)
-set die_width [expr {$core_width + 2 * $margin}]
-set die_height [expr {$core_height + 2 * $margin}]
-puts [format "Outline: die %.2f x %.2f um, core margin %.2f um" $die_width $die_height $margin]
+set die_width $::env(DIE_WIDTH)
+set die_height $::env(DIE_HEIGHT)
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
+puts [format "Outline: die fixed at %.2f x %.2f um, core margin %.2f um" $die_width $die_height $margin]
+puts [format "Outline: %.1f%% starting utilization for the present synthesis" \
+  [expr {100.0 * ($cell_area + [macro_area]) / ($core_width * $core_height)}]]
 initialize_floorplan -site CoreSite \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin $margin [expr {$margin + $core_width}] [expr {$margin + $core_height}]]

@@ -12,7 +12,7 @@ export SYNTH_NETLIST := $(FLOW_BUILD)/results/1_synth.v
 STAGE := $(FLOW_DIR)/run_stage.sh
 OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_CORES)
 SDC_FILES := $(FLOW_DIR)/blackcap_rms_common.sdc $(FLOW_DIR)/blackcap_rms_flow.sdc
-COMMON_TCL := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/outline.tcl $(SDC_FILES)
+COMMON_TCL := $(FLOW_DIR)/load.tcl $(FLOW_DIR)/wire_model.tcl $(FLOW_DIR)/outline.tcl $(SDC_FILES)
 settings = $(foreach v,$(1),$(v)=$($(v)))
 
 .PHONY: synth floorplan scan pdn global-place place flow-ci check-floorplan flow-clean
@@ -30,7 +30,7 @@ synth:
 floorplan: synth
 	@$(STAGE) floorplan $(FLOW_BUILD)/2_1_floorplan.odb \
 	  "$(SYNTH_NETLIST) $(FLOW_DIR)/floorplan.tcl $(COMMON_TCL)" \
-	  "$(call settings,CORE_UTILIZATION CORE_ASPECT CORE_MARGIN MACRO_HALO MACRO_GAP STACK_CHANNEL FALLBACK_CELL_AREA REMOVE_ABC_BUFFERS DONT_USE_CELLS)" \
+	  "$(call settings,CORE_UTILIZATION DIE_WIDTH DIE_HEIGHT CORE_ASPECT CORE_MARGIN MACRO_HALO MACRO_GAP STACK_CHANNEL FALLBACK_CELL_AREA REMOVE_ABC_BUFFERS DONT_USE_CELLS)" \
 	  $(OPENROAD) $(FLOW_DIR)/floorplan.tcl
 	@$(STAGE) pins $(FLOW_BUILD)/2_2_pins.odb \
 	  "$(FLOW_BUILD)/2_1_floorplan.odb $(FLOW_DIR)/pins.tcl $(COMMON_TCL)" \
@@ -53,7 +53,7 @@ pdn: scan
 global-place: pdn
 	@$(STAGE) global_place $(FLOW_BUILD)/5_1_global_place.odb \
 	  "$(FLOW_BUILD)/4_pdn.odb $(FLOW_DIR)/global_place.tcl $(FLOW_DIR)/stitch.tcl $(COMMON_TCL)" \
-	  "$(call settings,PLACE_DENSITY SCAN_CHAINS_TRIG SCAN_CHAINS_RING MIN_ROUTING_LAYER MAX_ROUTING_LAYER)" \
+	  "$(call settings,PLACE_DENSITY STACK_FIRST_STAGES SCAN_CHAINS_TRIG SCAN_CHAINS_RING MIN_ROUTING_LAYER MAX_ROUTING_LAYER)" \
 	  $(OPENROAD) $(FLOW_DIR)/global_place.tcl
 
 # Repair, legalize and report placed timing in the flow, func and shift modes

@@ -25,40 +25,78 @@ set congestion [expr {$::env(GRT_ALLOW_CONGESTION) ? "-allow_congestion" : ""}]
 global_route -congestion_iterations $::env(GRT_CONGESTION_ITERATIONS) \
   -congestion_report_file $reports/congestion.rpt -verbose {*}$congestion
 estimate_parasitics -global_routing
-puts [format "Global route: setup WNS %.3f ns at slow, hold WNS %.3f ns at fast" \
-  [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
+
+# Count the slew, capacitance and fanout violators in a report
+# The timer's violation counters crash on this design, so the report is read.
+proc electrical_violators {file} {
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $file
+  set channel [open $file]
+  set count [regexp -all {\(VIOLATED\)} [read $channel]]
+  close $channel
+  return $count
+}
+
+# Report setup at the slow corner and hold at every loaded corner
+proc route_timing {label file} {
+  set line [format "Global route: %s, setup WNS %.3f ns, TNS %.1f ns at slow" $label \
+    [worst_slack -corner slow -max] [total_negative_slack -corner slow -max]]
+  foreach corner [flow_corners] {
+    append line [format "; hold WNS %.3f ns at %s" [worst_slack -corner $corner -min] $corner]
+  }
+  append line "; [electrical_violators $file] electrical violators"
+  puts $line
+}
+route_timing "before repair" $reports/grt_electrical_before.rpt
 
 # Repair with global-route parasitics
-# Slew, capacitance and hold are repaired here; setup only when it is near.
+# The wire model tracks sign-off's extraction at each corner
+# (flow/wire_model.tcl), so slew, capacitance, setup and hold are repaired
+# here with margins, and detailed routing starts from a met design. Hold
+# is repaired at every loaded corner: slow, typical and fast.
 if {$::env(GRT_REPAIR)} {
   global_route -start_incremental
-  repair_design
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
   set slack [worst_slack -corner slow -max]
-  if {$slack >= -$::env(REPAIR_TIMING_MAX_MISS)} {
-    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  if {$slack < $::env(GRT_SETUP_MARGIN) && $slack >= -$::env(REPAIR_TIMING_MAX_MISS)} {
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) \
       -repair_tns $::env(REPAIR_TNS_PERCENT) -max_passes $::env(REPAIR_MAX_PASSES)
   }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
   detailed_placement
+  check_placement -verbose
   global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
   estimate_parasitics -global_routing
-  puts [format "Global route: after repair, setup WNS %.3f ns at slow, hold WNS %.3f ns at fast" \
-    [worst_slack -corner slow -max] [worst_slack -corner fast -min]]
+  route_timing "after repair" $reports/grt_electrical_after.rpt
 }
 
 # Repair antennas with diodes
 repair_antennas sg13g2_antennanp -iterations $::env(GRT_ANTENNA_ITERATIONS) \
   -ratio_margin $::env(GRT_ANTENNA_MARGIN)
 check_placement -verbose
-check_antennas -report_file $reports/grt_antennas.rpt
 global_connect
+
+# Repair again what the diodes and the reroute left
+# In an experiment on the r1 tree database, 2 violators after the repair
+# became 198 (fanout of the gain buffers in the pair search, slew) once the
+# diodes were in; repair_design clears them before detailed routing.
+estimate_parasitics -global_routing
+if {$::env(GRT_REPAIR) && [electrical_violators $reports/grt_electrical_diodes.rpt] > 0} {
+  global_route -start_incremental
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+  detailed_placement
+  check_placement -verbose
+  global_route -end_incremental -congestion_report_file $reports/congestion_diodes.rpt
+  global_connect
+}
+check_antennas -report_file $reports/grt_antennas.rpt
 
 # Report the result
 estimate_parasitics -global_routing
 set slack [worst_slack -corner slow -max]
 set tns [total_negative_slack -corner slow -max]
 set hold [worst_slack -corner fast -min]
-puts [format "Global route: setup WNS %.3f ns, TNS %.1f ns at slow; hold WNS %.3f ns at fast" $slack $tns $hold]
+route_timing "with diodes" $reports/grt_electrical.rpt
 puts "Global route: [sta::network_leaf_instance_count] instances"
 report_checks -corner slow -path_delay max -group_path_count 20 -endpoint_path_count 1 \
   -fields {slew cap fanout} -digits 3 > $reports/grt_setup_paths.rpt

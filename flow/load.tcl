@@ -18,20 +18,38 @@ proc stage_error {message} {
   exit 1
 }
 
+# Liberty corners: cell library and SRAM view of each
+# Synthesis to placement time the slow and the fast corner. The stages
+# after placement add the typical corner (FLOW_CORNERS), where sign-off
+# checks hold and clock slew as well.
+set corner_libraries {
+  slow {sg13g2_stdcell_slow_1p08V_125C slow_1p08V_125C}
+  typ  {sg13g2_stdcell_typ_1p20V_25C typ_1p20V_25C}
+  fast {sg13g2_stdcell_fast_1p32V_m40C fast_1p32V_m55C}
+}
+proc flow_corners {} {
+  if {[info exists ::env(FLOW_CORNERS)] && $::env(FLOW_CORNERS) ne ""} {
+    return $::env(FLOW_CORNERS)
+  }
+  return {slow fast}
+}
+
 # Read the technology, the cells and the SRAMs
 proc read_libraries {} {
-  global platform_dir sram_dir sram_masters
+  global platform_dir sram_dir sram_masters corner_libraries
   read_lef $platform_dir/lef/sg13g2_tech.lef
   read_lef $platform_dir/lef/sg13g2_stdcell.lef
   foreach master $sram_masters {
     read_lef $sram_dir/lef/$master.lef
   }
-  define_corners slow fast
-  read_liberty -corner slow $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-  read_liberty -corner fast $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-  foreach master $sram_masters {
-    read_liberty -corner slow $sram_dir/lib/${master}_slow_1p08V_125C.lib
-    read_liberty -corner fast $sram_dir/lib/${master}_fast_1p32V_m55C.lib
+  set corners [flow_corners]
+  define_corners {*}$corners
+  foreach corner $corners {
+    lassign [dict get $corner_libraries $corner] cell_library sram_suffix
+    read_liberty -corner $corner $platform_dir/lib/$cell_library.lib
+    foreach master $sram_masters {
+      read_liberty -corner $corner $sram_dir/lib/${master}_$sram_suffix.lib
+    }
   }
 }
 
@@ -40,6 +58,8 @@ proc read_constraints {} {
   global flow_dir platform_dir
   read_sdc $flow_dir/blackcap_rms_flow.sdc
   source $platform_dir/setRC.tcl
+  source $flow_dir/wire_model.tcl
+  set_wire_model
   set_dont_use $::env(DONT_USE_CELLS)
 }
 

@@ -5,20 +5,24 @@
 
 # Threads: fixed, so that routing repeats from run to run
 POST_THREADS ?= 8
-POST_OPENROAD := openroad -no_init -no_splash -exit -threads $(POST_THREADS)
-# Detailed routing runs on 6 threads, so that two runs fit the machine
-DRT_THREADS ?= 6
-DRT_OPENROAD := openroad -no_init -no_splash -exit -threads $(DRT_THREADS)
+# Detailed routing runs on 12 threads: one run uses most of the machine
+DRT_THREADS ?= 12
+
+# Corners after placement: sign-off checks hold and clock slew at typical too
+export FLOW_CORNERS := slow typ fast
+POST_OPENROAD := env FLOW_CORNERS="$(FLOW_CORNERS)" openroad -no_init -no_splash -exit -threads $(POST_THREADS)
+DRT_OPENROAD := env FLOW_CORNERS="$(FLOW_CORNERS)" openroad -no_init -no_splash -exit -threads $(DRT_THREADS)
 
 # Register cloning
 export CLONE_SPAN_UM ?= 700
 export CLONE_MIN_LOADS ?= 4
 export CLONE_MAX_LOADS ?= 64
-export CLONE_MAX_COPIES ?= 4
+export CLONE_MAX_COPIES ?= 24
 export CLONE_MIN_INPUT_SLACK ?= 1.0
 export CLONE_FANOUT ?= 8
 export CLONE_TRUNK_BUFFER ?= sg13g2_buf_8
 export CLONE_LEAF_BUFFER ?= sg13g2_buf_4
+export CLONE_LEAF_INVERTER ?= sg13g2_inv_4
 
 # Clock tree: leaves of at most 8 sinks, the Liberty fanout limit
 export CTS_ROOT_BUFFER ?= sg13g2_buf_16
@@ -26,6 +30,8 @@ export CTS_BUFFERS ?= sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE ?= 8
 export CTS_CLUSTER_DIAMETER ?= 60
 export CTS_BUF_DISTANCE ?= 200
+export CTS_BUFFER_OFFSET ?= 50
+export CTS_MAX_CLOCK_SLEW ?= 0.150
 
 # Repair after the tree
 export HOLD_SLACK_MARGIN ?= 0.05
@@ -36,9 +42,12 @@ export REPAIR_MAX_PASSES ?= 200
 export GRT_LAYER_ADJUSTMENTS ?= Metal2 0.40 Metal3 0.30 Metal4 0.10 Metal5 0.10
 export GRT_CONGESTION_ITERATIONS ?= 30
 export GRT_ALLOW_CONGESTION ?= 0
-export GRT_REPAIR ?= 0
+export GRT_REPAIR ?= 1
+export GRT_SLEW_MARGIN ?= 10
+export GRT_CAP_MARGIN ?= 10
+export GRT_SETUP_MARGIN ?= 0.10
 export GRT_ANTENNA_ITERATIONS ?= 5
-export GRT_ANTENNA_MARGIN ?= 10
+export GRT_ANTENNA_MARGIN ?= 30
 export DRT_END_ITERATION ?= 64
 export DRT_ANTENNA_ROUNDS ?= 1
 export ECO_ANTENNA_ROUNDS ?= 2
@@ -70,15 +79,15 @@ VIEWS := $(FLOW_BUILD)/views
 define clone_stage
 @$(STAGE) clone $(FLOW_BUILD)/5_3_clone.odb \
   "$(FLOW_BUILD)/5_2_detail_place.odb $(FLOW_DIR)/clone.tcl $(POST_COMMON)" \
-  "$(call settings,CLONE_SPAN_UM CLONE_MIN_LOADS CLONE_MAX_LOADS CLONE_MAX_COPIES CLONE_MIN_INPUT_SLACK CLONE_FANOUT CLONE_TRUNK_BUFFER CLONE_LEAF_BUFFER SETUP_SLACK_MARGIN REPAIR_TIMING_MAX_MISS REPAIR_TNS_PERCENT REPAIR_MAX_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER) $(POST_THREAD_SETTING)" \
+  "$(call settings,CLONE_SPAN_UM CLONE_MIN_LOADS CLONE_MAX_LOADS CLONE_MAX_COPIES CLONE_MIN_INPUT_SLACK CLONE_FANOUT CLONE_TRUNK_BUFFER CLONE_LEAF_BUFFER CLONE_LEAF_INVERTER SETUP_SLACK_MARGIN REPAIR_TIMING_MAX_MISS REPAIR_TNS_PERCENT REPAIR_MAX_PASSES MIN_ROUTING_LAYER MAX_ROUTING_LAYER) $(POST_THREAD_SETTING)" \
   $(POST_OPENROAD) $(FLOW_DIR)/clone.tcl
 endef
 
 # Build the clock tree, then repair with the constraints read again
 define cts_stage
 @$(STAGE) cts $(FLOW_BUILD)/6_1_cts.odb \
-  "$(FLOW_BUILD)/5_3_clone.odb $(FLOW_DIR)/cts.tcl $(POST_COMMON)" \
-  "$(call settings,CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE) $(POST_THREAD_SETTING)" \
+  "$(FLOW_BUILD)/5_3_clone.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/corners.tcl $(POST_COMMON)" \
+  "$(call settings,CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFER_OFFSET CTS_MAX_CLOCK_SLEW MACRO_HALO) $(POST_THREAD_SETTING)" \
   $(POST_OPENROAD) $(FLOW_DIR)/cts.tcl
 @$(STAGE) cts_repair $(FLOW_BUILD)/6_2_cts_repair.odb \
   "$(FLOW_BUILD)/6_1_cts.odb $(FLOW_DIR)/cts_repair.tcl $(POST_COMMON)" \
@@ -90,7 +99,7 @@ endef
 define route_stage
 @$(STAGE) global_route $(FLOW_BUILD)/7_1_global_route.odb \
   "$(FLOW_BUILD)/6_2_cts_repair.odb $(FLOW_DIR)/global_route.tcl $(POST_COMMON)" \
-  "$(call settings,GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS GRT_ALLOW_CONGESTION GRT_REPAIR GRT_ANTENNA_ITERATIONS GRT_ANTENNA_MARGIN HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN REPAIR_TIMING_MAX_MISS) $(POST_THREAD_SETTING)" \
+  "$(call settings,GRT_LAYER_ADJUSTMENTS GRT_CONGESTION_ITERATIONS GRT_ALLOW_CONGESTION GRT_REPAIR GRT_SLEW_MARGIN GRT_CAP_MARGIN GRT_SETUP_MARGIN GRT_ANTENNA_ITERATIONS GRT_ANTENNA_MARGIN HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN REPAIR_TIMING_MAX_MISS REPAIR_TNS_PERCENT REPAIR_MAX_PASSES) $(POST_THREAD_SETTING)" \
   $(POST_OPENROAD) $(FLOW_DIR)/global_route.tcl
 @$(STAGE) detail_route $(FLOW_BUILD)/7_2_detail_route.odb \
   "$(FLOW_BUILD)/7_1_global_route.odb $(FLOW_DIR)/detail_route.tcl $(POST_COMMON)" \
@@ -105,7 +114,7 @@ define eco_stage
   "$(POST_THREAD_SETTING)" \
   env ECO_STEP=extract $(POST_OPENROAD) $(FLOW_DIR)/eco.tcl
 @$(STAGE) eco $(FLOW_BUILD)/8_eco.odb \
-  "$(FLOW_BUILD)/7_2_detail_route.odb $(FLOW_BUILD)/eco/slow.spef $(FLOW_BUILD)/eco/fast.spef $(FLOW_DIR)/eco.tcl $(POST_COMMON)" \
+  "$(FLOW_BUILD)/7_2_detail_route.odb $(FLOW_BUILD)/eco/slow.spef $(FLOW_BUILD)/eco/typ.spef $(FLOW_BUILD)/eco/fast.spef $(FLOW_DIR)/eco.tcl $(POST_COMMON)" \
   "$(call settings,ECO_SETUP_MAX_MISS ECO_HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_MAX_PASSES DRT_END_ITERATION ECO_ANTENNA_ROUNDS GRT_ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER) $(POST_THREAD_SETTING)" \
   env ECO_STEP=repair $(POST_OPENROAD) $(FLOW_DIR)/eco.tcl
 endef
@@ -148,7 +157,7 @@ define stages_stage
 @$(STAGE) stages $(FLOW_BUILD)/reports/engine_stages.txt \
   "$(FLOW_BUILD)/final.odb $(FLOW_DIR)/per_stage.tcl $(POST_COMMON) $(RCX_RULES)" "$(POST_THREAD_SETTING)" \
   $(POST_OPENROAD) $(FLOW_DIR)/per_stage.tcl
-@cat $(FLOW_BUILD)/reports/engine_stages.txt | sed -n '1,12p'
+@cat $(FLOW_BUILD)/reports/engine_stages.txt | sed -n '1,14p'
 endef
 
 clone: place
@@ -190,3 +199,20 @@ do-views:
 	$(views_stage)
 do-stages:
 	$(stages_stage)
+
+# List each cloned register of the final database with its loads
+# CLONED_REGISTERS_SPEF names a SPEF for the wire capacitance; without
+# it the wires are estimated from placement.
+.PHONY: cloned-registers do-cloned-registers
+define cloned_registers_stage
+@$(STAGE) cloned_registers $(FLOW_BUILD)/reports/cloned_registers_final.txt \
+  "$(FLOW_BUILD)/final.odb $(PROJECT_DIR)/scripts/cloned_registers.tcl $(POST_COMMON) $(CLONED_REGISTERS_SPEF)" \
+  "$(call settings,CLONED_REGISTERS_DB CLONED_REGISTERS_SPEF)" \
+  $(POST_OPENROAD) $(PROJECT_DIR)/scripts/cloned_registers.tcl
+@sed -n '1,6p' $(FLOW_BUILD)/reports/cloned_registers_final.txt
+endef
+
+cloned-registers: finish
+	$(cloned_registers_stage)
+do-cloned-registers:
+	$(cloned_registers_stage)

@@ -67,9 +67,15 @@ if {abs($aspect - 4.0) > 0.08} {
 set cell_area 0.0
 set macro_area 0.0
 set unplaced 0
+set fillers 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  # Fill cells of the finished database occupy free sites only
+  if {[$master getType] eq "CORE_SPACER"} {
+    incr fillers
+    continue
+  }
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } else {
@@ -86,7 +92,7 @@ if {$unplaced > 0} {
 if {$utilization < 45.0 || $utilization > 70.0} {
   fail [format "placed utilization %.1f%% lies outside 45%% to 70%%" $utilization]
 } else {
-  pass [format "placed utilization %.1f%% (cells %.0f um2, macros %.0f um2)" $utilization $cell_area $macro_area]
+  pass [format "placed utilization %.1f%% (cells %.0f um2, macros %.0f um2, %d fill cells left out)" $utilization $cell_area $macro_area $fillers]
 }
 
 # Find the macros by master and instance name
@@ -348,6 +354,7 @@ proc scan_enable_ports {net} {
 }
 
 set chained [dict create]
+set copied [dict create]
 set lengths {}
 set chain_faults 0
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -358,10 +365,30 @@ for {set k 0} {$k < 9} {incr k} {
   set length 0
   set ended 0
   while {$net ne "NULL"} {
-    lassign [scan_loads $net] inputs ports
+    lassign [scan_loads $net] all_inputs ports
     if {[lsearch -exact $ports "scan_out\[$k\]"] >= 0} {
       set ended 1
       break
+    }
+    # A register copy from the clone stage shares its original's scan input
+    # and shifts the same bit beside it; it must sit on the original's net.
+    set inputs {}
+    set copies {}
+    foreach inst $all_inputs {
+      if {[regexp {^(.*)_clone_\d+$} [$inst getName] -> original]} {
+        lappend copies [list $inst $original]
+      } else {
+        lappend inputs $inst
+      }
+    }
+    foreach copy $copies {
+      lassign $copy inst original
+      if {[lsearch -exact [lmap i $inputs {$i getName}] $original] < 0} {
+        fail "chain $k: copy [$inst getName] does not share the scan input of $original"
+        incr chain_faults
+      } else {
+        dict set copied [$inst getName] $k
+      }
     }
     if {[llength $inputs] != 1} {
       if {[llength $inputs] > 1} {
@@ -401,7 +428,7 @@ set missing 0
 foreach inst [$block getInsts] {
   if {[regexp {^sg13g2_sdf} [[$inst getMaster] getName]]} {
     incr scan_total
-    if {![dict exists $chained [$inst getName]]} {
+    if {![dict exists $chained [$inst getName]] && ![dict exists $copied [$inst getName]]} {
       incr missing
       if {$missing <= 5} {
         fail "scan flip-flop [$inst getName] is in no chain"
@@ -423,7 +450,7 @@ if {[tcl::mathfunc::max {*}$trig_lengths] > 1.1 * [tcl::mathfunc::min {*}$trig_l
   incr chain_faults
 }
 if {$chain_faults == 0 && $missing == 0} {
-  pass "9 chains, lengths $lengths, $scan_total scan flip-flops, [llength $excluded] synchronizer stages outside"
+  pass "9 chains, lengths $lengths, $scan_total scan flip-flops ([dict size $copied] register copies beside their originals), [llength $excluded] synchronizer stages outside"
 }
 
 # Report

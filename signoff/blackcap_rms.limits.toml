@@ -4,7 +4,8 @@
 kind = "block"
 kit = "ihp-sg13g2"
 
-# About 31,000 placed cells is the estimate; this is the ceiling (twice it).
+# Planned size: twice the estimate of about 31,000 placed cells, since synthesis
+# settings alone move the count by half. The synthesized netlist may hold 1.5 times it.
 cells = 62000
 
 [limits]
@@ -85,3 +86,9 @@ max = 1088
 [[goal]]
 figure = "bench_max_decision_latency"
 max = 150
+
+# Outline, fixed at RTL freeze: 52% starting utilization at 4:1 gives a die of
+# 3,592.64 x 915.86 um (core 3,572.16 x 892.08 um, 10 um margin).
+[[goal]]
+figure = "die_area_um2"
+max = 3290400
