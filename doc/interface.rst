@@ -73,12 +73,15 @@ ready rule):
 
 * ``ready`` is low in reset and for two cycles after the release of
   ``trig_rst_n``.
-* After each closing word ``ready`` is low for at least one cycle. The first
-  word of the next event is accepted only once it has been seen, its slot is
-  free, and (inner and middle) the pair search admits its tag.
+* After each closing word ``ready`` is low for at least two cycles. The first
+  word of the next event is accepted at the earliest two cycles after it is
+  first offered, once it has been seen, its slot is free, and (inner and
+  middle) the pair search admits its tag.
 * While no event is pending, hit words transfer at one a cycle.
 * While an event is pending, each hit word takes two cycles and closing
-  words wait until no event is pending.
+  words wait until no event is pending. The rule holds from the second
+  cycle after the event's last closing word; in the cycle between, a layer
+  other than the one that completed the event may take one more word.
 
 When ``trig_rst_n`` asserts, ``ready`` falls at once, without a clock edge.
 A word transfers only at an edge where ``ready`` was high before that edge;

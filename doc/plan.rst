@@ -143,13 +143,23 @@ The formatter must hold ``valid`` and the word until ``ready``. While an
 event is pending every closing word is held, also one that would complete
 nothing, because no later word of that layer can complete an event before it.
 An event that completes in cycle t makes the rate of every channel two cycles
-a word from cycle t+1 on.
+a word from cycle t+2 on. Event control sees the completion from the port
+registers, one cycle after the last closing word transfers, so that no hit
+port reaches another unit through logic (the port budget leaves 4.8 ns of
+the 8.70 ns period inside the block). In cycle t+1 the layer that completed
+the event has ``ready`` low after its closing word, so no second event can
+complete in that cycle; another layer may still take one word then.
 
 The first word of an event needs a check of its tag: its slot must be free,
-and the pair search must admit the tag (inner and middle layers). So after
-each closing word ``ready`` is low for at least one cycle, and the next word
-is accepted only in a cycle after it has been seen and found acceptable.
-This costs one cycle an event on each layer.
+and the pair search must admit the tag (inner and middle layers). Each
+ingest registers the offered word's closing flag and tag in every cycle in
+which a word is offered and not taken; the word is stable under
+valid/ready, so the registers describe the word still on the port. The
+check reads these registers, so after each closing word ``ready`` is low for
+at least two cycles, and a first word is accepted at the earliest two
+cycles after it is first offered. This costs two cycles an event on each
+layer; the saturated interval stays 134.61 cycles an event, since the seed
+issue sets it.
 
 At one event every 136 cycles this loses no throughput: the pending event
 issues for at most 128 cycles, while the next event's 64 words arrive at two
@@ -379,8 +389,16 @@ Engines 0 to 3 sit under the west stack and 4 to 7 under the east stack;
 ingest, event control, search, generator, configuration and reduction sit in
 the centre. Hit pins are on the north edge, the decision record on the south
 edge, and the clocks, resets, ring and scan on the west edge. A soft
-placement blockage covers each pin channel: the placer leaves it to the
-wires of the two macros that face it, and repair buffers may still go there.
+placement blockage covers each pin channel, so other logic stays out, and
+repair buffers may still go there. ``STACK_FIRST_STAGES = 1`` places the
+first stage of each stacked macro pin in the channel at its pin after global
+placement: the capture register of a read-data pin, the driver of a pin that
+serves one stack alone, or a buffer for each group of pins within 100 um when
+the net also serves the other stack or other logic. Every outer macro pin
+then has a cell within 90 um (experiment ``sc3``, 244 cells, 108 of them
+buffers), but global routing without repair overflowed 237 times against 99
+(``runs/stack-channel.rst``). It is off: the macro-pin nets are repaired at
+global route instead, with the wire model that tracks extraction.
 
 Power: Metal1 rails, TopMetal1 vertical and TopMetal2 horizontal straps, and
 Metal5 straps over the macros across their Metal4 supply pins. Signals use
@@ -389,8 +407,16 @@ Metal1 to Metal5. The static IR drop limit is 3% of the supply.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``4d23da2``: no file in ``rtl/`` has changed
-since. The outline is computed from the synthesis of that RTL, with the
+The RTL was frozen at commit ``4d23da2``. One change has been made since,
+for closure: sign-off of run r1 found the worst setup path from the port
+``hit_middle_data[22]`` through the middle ingest, event control and the
+inner ingest into ``u_event_ctrl/slot_busy[6]`` (-1.390 ns), and other hit
+port paths into the pair search and the ready registers. The ingests now
+check a first word from registered header fields, and event control sees
+closing words from the port registers (section Closing words and the ready
+rule); no hit port reaches another unit through logic. The bench passes
+with the same records, 134.61 cycles an event and 146 cycles of decision
+latency. The outline is computed from the synthesis of that RTL, with the
 cells after scan replacement, at 52% starting utilization and 4:1
 (``flow/outline.tcl``, run ``p3``):
 
@@ -402,8 +428,12 @@ core, on the row grid       3,572.16 x 892.08 um (3.187 mm2)
 die (10 um margin)          3,592.64 x 915.86 um (3.290 mm2)
 ==========================  ====================================
 
-A later change to the RTL needs its reason from a report, a review or a
-failing test, and a new outline from its synthesis.
+The outline does not move for a later RTL change. ``DIE_WIDTH`` and
+``DIE_HEIGHT`` in ``flow/config.mk`` hold the die; the core is the die less
+the 10 um margin, cut to whole rows and sites, and the floorplan stage
+prints the starting utilization that the present synthesis gives inside
+it. A change that closure needs is absorbed inside this outline; it needs
+its reason from a report, a review or a failing test. The locked limits hold the die area to at most 3,290,400 um2.
 
 Physical flow
 -------------
@@ -415,7 +445,7 @@ database and runs again only when the content of its inputs changes
 ==============  ===============================================================
 stage           what it does
 ==============  ===============================================================
-floorplan       outline from the cell area, macros by instance name, tracks on
+floorplan       outline fixed at RTL freeze, macros by instance name, tracks on
                 the cells' grid (0.48 um x 0.42 um), tie cells split to 8 loads
 pins            hit ports on the north edge, record on the south edge, clocks,
                 resets, ring and scan on the west edge

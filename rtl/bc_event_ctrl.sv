@@ -6,7 +6,6 @@ module bc_event_ctrl
 ) (
   input  logic           clk,
   input  logic           rst_n,
-  input  logic [2:0]     closing_transfer,
   input  logic [2:0]     first_accept,
   input  logic [2:0][2:0] first_slot,
   input  logic [2:0]     port_open,
@@ -122,7 +121,7 @@ module bc_event_ctrl
     assign head_hit_overflow[layer] = entry_hit_overflow[read_pointer[2:0]];
     assign head_row_overflow[layer] = entry_row_overflow[read_pointer[2:0]];
     assign head_closed[layer] = (write_pointer != read_pointer) & entry_closed[read_pointer[2:0]];
-    assign closed_soon[layer] = head_closed[layer] | port_close[layer] | closing_transfer[layer];
+    assign closed_soon[layer] = head_closed[layer] | port_close[layer];
   end
 
   // decide on complete heads
@@ -160,9 +159,14 @@ module bc_event_ctrl
   end
 
   // predict pending for the next cycle
-  // An event is pending from the edge at which its last closing word
-  // transfers. A retirement keeps it one more cycle, while the next heads
-  // are compared.
+  // pending_next is seen from the cycle after the last closing word
+  // transfers, when that word is in its port register, so that no hit
+  // port reaches the ingests through event control. The ready rule sees
+  // the event as pending from the second cycle after the transfer. In the
+  // cycle between, the layer that completed the event has ready low after
+  // its closing word, so no second event can complete then. A retirement
+  // keeps the event pending one more cycle, while the next heads are
+  // compared.
   assign pending_next = (&closed_soon) | (issuing & ~finish_now) | start_now | retire_now;
 
   // free slots after the last row read, and retired slots at once

@@ -13,8 +13,8 @@ module bc_hit_ingest #(
   output logic                    hit_ready,
   input  logic [7:0]              slot_busy,
   input  logic                    pending_next,
-  output logic                    closing_transfer,
   output logic                    first_check,
+  output logic [5:0]              first_tag,
   output logic                    first_slot_free,
   output logic                    first_accept,
   output logic                    port_open,
@@ -45,6 +45,11 @@ module bc_hit_ingest #(
   logic        port_first;
   logic [23:0] port_word;
 
+  // offered word, seen while not taken
+  logic       offer_seen;
+  logic       offer_closing;
+  logic [5:0] offer_tag;
+
   // event state
   logic [6:0] hit_count;
   logic       hit_overflow;
@@ -73,23 +78,45 @@ module bc_hit_ingest #(
   assign transfer = hit_valid & hit_ready;
   assign closing_word = hit_data[22] | hit_data[23];
   assign expecting_first = ~discard & ~in_event;
-  assign closing_transfer = transfer & closing_word & ~discard;
+
+  // register the header of a word that is offered and not taken
+  // The formatter holds the word until it transfers, so in the next cycle
+  // these registers describe the word on the port. The first-word checks
+  // below use them, so that a hit port reaches only these registers, the
+  // port register and ready, each through a few gates.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      offer_seen <= 1'b0;
+      offer_closing <= 1'b0;
+      offer_tag <= 6'd0;
+    end else begin
+      offer_seen <= hit_valid & ~hit_ready;
+      offer_closing <= closing_word;
+      offer_tag <= hit_data[21:16];
+    end
+  end
 
   // check the first word of an event
-  assign first_check = hit_valid & expecting_first & ~hit_ready;
-  assign slot_free = ~slot_busy[hit_data[18:16]];
+  // The check comes one cycle after the word is first offered, from the
+  // registered header, so the first word transfers two cycles after it is
+  // first offered at the earliest.
+  assign first_check = offer_seen & expecting_first & ~hit_ready;
+  assign first_tag = offer_tag;
+  assign slot_free = ~slot_busy[offer_tag[2:0]];
   assign first_slot_free = slot_free;
   assign search_ok = (LAYER == OUTER) | search_admit | search_bypass;
   assign first_allowed = first_check & slot_free & search_ok;
-  assign first_accept = first_allowed & (~closing_word | ~pending_next);
+  assign first_accept = first_allowed & (~offer_closing | ~pending_next);
 
   // compute ready for the next cycle
   // While an event is pending, ready rises only for a word already seen to
   // be a hit word and falls after each transfer, so each word takes two
   // cycles and closing words wait. Ready is split into a part that holds
-  // while an event is pending and a part that needs no event pending,
-  // because pending_next comes late from the closing transfers of all
-  // three layers.
+  // while an event is pending and a part that needs no event pending.
+  // pending_next comes from registers of event control and does not see
+  // the closing transfers of this cycle. A layer whose closing word
+  // transfers keeps ready low in the next cycle, so an event completed in
+  // this cycle cannot be followed by a second one before pending is seen.
   always_comb begin
     if (discard) begin
       ready_pending = ~(transfer & closing_word);
@@ -101,7 +128,7 @@ module bc_hit_ingest #(
       ready_pending = hit_valid & ~closing_word;
       ready_idle = 1'b1;
     end else begin
-      ready_pending = hit_ready | (first_allowed & ~closing_word);
+      ready_pending = hit_ready | (first_allowed & ~offer_closing);
       ready_idle = first_allowed;
     end
   end
@@ -203,9 +230,12 @@ module bc_hit_ingest #(
   end
 
   // gate the port and write registers
+  // The gate opens whenever ready is high, with or without valid, so that
+  // no hit port reaches the gate's enable. port_word is read only while
+  // port_valid is set.
   bc_clock_gate u_clock_gate (
     .clk(clk),
-    .enable(transfer | write_now),
+    .enable(hit_ready | write_now),
     .scan_en(scan_en),
     .gated_clk(gated_clk)
   );

@@ -41,12 +41,11 @@ module blackcap_rms
   logic ring_reset_n;
 
   // ingest and event control
-  logic [2:0]      closing_transfer;
   logic [1:0]      first_check;
   logic [1:0]      first_slot_free;
   logic [2:0]      first_accept;
   logic [2:0][2:0] first_slot;
-  logic [1:0][5:0] first_tag;
+  logic [2:0][5:0] first_tag;
   logic [2:0]      port_open;
   logic [2:0]      port_close;
   logic [2:0][5:0] port_tag;
@@ -169,8 +168,8 @@ module blackcap_rms
     .hit_ready(hit_inner_ready),
     .slot_busy(slot_busy[INNER]),
     .pending_next(pending_next),
-    .closing_transfer(closing_transfer[INNER]),
     .first_check(first_check[INNER]),
+    .first_tag(first_tag[INNER]),
     .first_slot_free(first_slot_free[INNER]),
     .first_accept(first_accept[INNER]),
     .port_open(port_open[INNER]),
@@ -202,8 +201,8 @@ module blackcap_rms
     .hit_ready(hit_middle_ready),
     .slot_busy(slot_busy[MIDDLE]),
     .pending_next(pending_next),
-    .closing_transfer(closing_transfer[MIDDLE]),
     .first_check(first_check[MIDDLE]),
+    .first_tag(first_tag[MIDDLE]),
     .first_slot_free(first_slot_free[MIDDLE]),
     .first_accept(first_accept[MIDDLE]),
     .port_open(port_open[MIDDLE]),
@@ -235,8 +234,8 @@ module blackcap_rms
     .hit_ready(hit_outer_ready),
     .slot_busy(slot_busy[OUTER]),
     .pending_next(pending_next),
-    .closing_transfer(closing_transfer[OUTER]),
     .first_check(),
+    .first_tag(first_tag[OUTER]),
     .first_slot_free(),
     .first_accept(first_accept[OUTER]),
     .port_open(port_open[OUTER]),
@@ -257,12 +256,10 @@ module blackcap_rms
     .wr_data(outer_wr_data)
   );
 
-  // first words: slot and tag from the offered word
-  assign first_slot[INNER] = hit_inner_data[18:16];
-  assign first_slot[MIDDLE] = hit_middle_data[18:16];
-  assign first_slot[OUTER] = hit_outer_data[18:16];
-  assign first_tag[INNER] = hit_inner_data[21:16];
-  assign first_tag[MIDDLE] = hit_middle_data[21:16];
+  // first words: slot from the registered header of the offered word
+  assign first_slot[INNER] = first_tag[INNER][2:0];
+  assign first_slot[MIDDLE] = first_tag[MIDDLE][2:0];
+  assign first_slot[OUTER] = first_tag[OUTER][2:0];
 
   // hit buffers
   bc_sram_2p_512x16 u_inner_buffer (
@@ -310,7 +307,6 @@ module blackcap_rms
   ) u_event_ctrl (
     .clk(trig_clk),
     .rst_n(trig_reset_n),
-    .closing_transfer(closing_transfer),
     .first_accept(first_accept),
     .first_slot(first_slot),
     .port_open(port_open),
