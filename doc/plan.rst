@@ -127,8 +127,10 @@ Closing words and the ready rule (DR-4)
 
 The generator is busy from the cycle an event starts until its last seed or
 close token has issued. An event is pending from the cycle it completes
-until its last seed or close token has issued, or until it is retired. A
-closing word is accepted only when no event is pending. To keep this exact without a combinational path from
+until its last seed or close token has issued, or until it is retired. For
+the ready rule an event counts as pending from the second cycle after it
+completes (below). A closing word is accepted only when no event is pending
+in that sense. To keep this exact without a combinational path from
 ``hit_L_data`` to ``hit_L_ready``, ``hit_L_ready`` is a register, and the
 block runs each channel in one of two rates:
 
@@ -148,7 +150,8 @@ registers, one cycle after the last closing word transfers, so that no hit
 port reaches another unit through logic (the port budget leaves 4.8 ns of
 the 8.70 ns period inside the block). In cycle t+1 the layer that completed
 the event has ``ready`` low after its closing word, so no second event can
-complete in that cycle; another layer may still take one word then.
+complete in that cycle; another layer may still take one word then, a
+closing word too, which cannot complete an event.
 
 The first word of an event needs a check of its tag: its slot must be free,
 and the pair search must admit the tag (inner and middle layers). Each

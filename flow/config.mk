@@ -63,7 +63,7 @@ export SETUP_SLACK_MARGIN = 0.0
 export REPAIR_BUFFER_GAIN = 4.0
 
 # Setup repair runs only when the worst path misses by less than this (ns)
-export REPAIR_TIMING_MAX_MISS = 6.0
+export REPAIR_TIMING_MAX_MISS = 12.0
 
 # Placed timing target: 5% of the 8.70 ns period
 export PLACED_SLACK_LIMIT = -0.44

@@ -59,7 +59,11 @@ proc read_constraints {} {
   read_sdc $flow_dir/blackcap_rms_flow.sdc
   source $platform_dir/setRC.tcl
   source $flow_dir/wire_model.tcl
-  set_wire_model
+  if {[info exists ::env(WIRE_MODEL)] && $::env(WIRE_MODEL) eq "platform"} {
+    puts "Wire model: the platform's layer values"
+  } else {
+    set_wire_model
+  }
   set_dont_use $::env(DONT_USE_CELLS)
 }
 

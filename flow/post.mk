@@ -9,7 +9,7 @@ POST_THREADS ?= 8
 DRT_THREADS ?= 12
 
 # Corners after placement: sign-off checks hold and clock slew at typical too
-export FLOW_CORNERS := slow typ fast
+FLOW_CORNERS := slow typ fast
 POST_OPENROAD := env FLOW_CORNERS="$(FLOW_CORNERS)" openroad -no_init -no_splash -exit -threads $(POST_THREADS)
 DRT_OPENROAD := env FLOW_CORNERS="$(FLOW_CORNERS)" openroad -no_init -no_splash -exit -threads $(DRT_THREADS)
 
