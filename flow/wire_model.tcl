@@ -36,27 +36,24 @@ namespace eval wire_model {
 
   # Resistance factors, the same at every corner
   # The kit's rules give 0.44 ohm/um on Metal2 to Metal5 at the 0.20 um
-  # minimum width. The factor is that value times the router's length over
-  # the global route's on the layer (0.67, 1.02, 1.06 and 0.99), divided by
-  # the platform's value. The platform's layer values carry the via
-  # resistance in the wire, which the via values below now take.
+  # minimum width, and the extracted resistors of all nets sum to what
+  # that value and the cut resistances give for the routed wire and vias
+  # (16.5 Mohm). The factor is 0.44 ohm/um over the platform's value, which
+  # carried the via resistance in the wire.
   variable resistance_factors {
-    Metal2 0.116
-    Metal3 0.290
-    Metal4 0.738
-    Metal5 0.639
+    Metal2 0.1736
+    Metal3 0.2851
+    Metal4 0.6968
+    Metal5 0.6432
   }
 
-  # Via resistances in kohm
-  # Sign-off's cut resistance times the router's via count over the global
-  # route's on the cut layer (1.08, 1.59, 1.47 and 1.73 on Via1 to Via4).
-  # The platform's 2 ohm is a tenth of sign-off's value. TopVia1 and TopVia2
-  # carry no signal, so they take sign-off's values unscaled.
+  # Via resistances in kohm, sign-off's cut resistances
+  # The platform's 2 ohm is a tenth of sign-off's value.
   variable vias {
-    Via1 21.6E-3
-    Via2 31.8E-3
-    Via3 29.5E-3
-    Via4 34.6E-3
+    Via1 20.0E-3
+    Via2 20.0E-3
+    Via3 20.0E-3
+    Via4 20.0E-3
     TopVia1 4.0E-3
     TopVia2 2.2E-3
   }
