@@ -5,7 +5,10 @@ The plan of Blackcap-RMS was reviewed before design work against the
 requirements alone. Each finding below is a case that was worked through the
 plan and failed. The fixes are part of :doc:`plan` and :doc:`interface`. A
 second review covered the later changes to the ready rule, scan and pair
-selection (rows A to C).
+selection (rows A to C). Rows M-1 to M-4 are the mutants that survived the
+bench in the sign-off run of r1, with the test that now fails on each, or
+the reason why no port can show it. They change neither the design nor the
+mutant draw.
 
 The test column names the bench run (``+test=NAME``), an own check, or the
 flow run that you run to check the fix. The status is ``passes`` when that
@@ -198,3 +201,53 @@ exist yet or has not passed.
      - overflow, run once with the inner layer first (``skew_inner``) and once
        with the middle layer first (``skew_middle``) against the same records
      - passes
+   * - M-1
+     - Mutants 15 and 99: the read enable of outer macro 0 forced on, or
+       ``scan_mode`` forced low in it. In functional use the extra reads
+       only refresh an output that no register takes, so no port differs.
+       With ``scan_mode`` high the macro is read although every macro must
+       be disabled for the scan test.
+     - lesser
+     - None needed in the design. An event sent with ``scan_mode`` high
+       repeats the hits of the event before it, and must see the macro
+       outputs held from that event. Under either mutant engines 0 and 1 read
+       the older hits of their own slot's row instead (interface, Ports).
+     - ``scan_mode`` (fails under both mutants: 2 flags in place of 4)
+     - passes
+   * - M-2
+     - Mutants 104 and 21: ``s8_live`` without reset in engines 0 and 7.
+       With ``scan_mode`` low the reset lasts at least two ``trig_clk`` edges
+       after its release, and each edge loads the reset ``s7_live``, so no
+       port differs. With ``scan_mode`` high a reset pulse without a clock
+       edge leaves the bit set, and the engine flags a triplet after the
+       reset.
+     - lesser
+     - None needed. ``trig_rst_n`` shorter than one period with
+       ``scan_mode`` high, while every engine holds a flagged triplet in each
+       stage (interface, Ports).
+     - ``scan_mode`` (fails under both mutants: one flag more in the first
+       record after the reset)
+     - passes
+   * - M-3
+     - Mutant 106: ``valid_e`` without reset in the seed generator. As for
+       M-2, the synchronized reset clears it through ``valid_d``. A pulse
+       without a clock edge in scan mode, while the last seed or close token
+       of an event is in that stage, lets it issue after the reset.
+     - lesser
+     - None needed. The same pulse in each cycle across a two-pair event.
+     - ``scan_mode`` (fails under the mutant: a record arrives after the
+       reset)
+     - passes
+   * - M-4
+     - Mutant 14: the clock-gate enable of the inner ingest forced on. The
+       gate clocks the port word and the buffer write address and data. Each
+       of these is loaded at an edge where the enable is high and read only
+       in the next cycle (the port word while ``port_valid`` is set, the
+       write address and data at the write that ``wr_en`` marks). Extra
+       loads overwrite values that nothing reads, and in shift mode
+       ``scan_en`` opens the gate anyway. The mutant changes power and no
+       port in any mode.
+     - lesser
+     - None possible at a port.
+     - none; the reason is given here
+     - cannot be seen

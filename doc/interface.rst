@@ -37,6 +37,18 @@ ignored. In the RTL ``scan_out`` is tied low; scan insertion connects it to
 the last flip-flop of each chain, so in functional use it carries no
 meaning.
 
+While ``scan_mode`` is 1, every SRAM wrapper holds its macro's enables low.
+The inner, middle and outer buffers and the correction table are then
+neither written nor read, and each macro output keeps the last word it read.
+Hit words and ring frames are still taken, but the seeds and engines then
+use those held words, so the records are of no use. Both reset ports then
+act on their domains at once, without the synchronizers: a pulse of any
+length, even one with no clock edge inside it, clears every register that
+has a reset. A reset that is released with ``scan_mode`` high ends at the
+release. If ``scan_mode`` falls less than two rising edges after that
+release, the synchronizer still holds the reset, and the domain is reset
+again until two edges have passed.
+
 A reset ends two rising edges of its clock after its port is released,
 when the release has passed the reset synchronizer. The first cycle after a
 reset ends is the third rising edge after the release: a hit word or a ring
@@ -90,6 +102,47 @@ and the formatter must offer it again after reset (DR-11). After the release,
 each layer accepts and discards words up to and including its first closing
 word. This also holds after power-on, so a formatter that starts cleanly
 sends one closing word (an ``empty`` word) on each layer first.
+
+Hits out of strip order
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The block does not check the order of the hits. What it does with hits out
+of strip order depends on the layer:
+
+* Outer layer: each hit goes to the next free slot of its row, in arrival
+  order, whatever its position. The record is the one for the same hits in
+  strip order, except that in a row with more than eight hits the first
+  eight to arrive are kept, and among flagged triplets of equal ``|k|`` the
+  earlier slot gives the best curvature.
+* Middle layer, with the inner layer in strip order: each middle hit pairs
+  with exactly the inner hits inside its window. Seeds issue in the middle
+  hits' arrival order, and the 128 kept pairs are the first 128 in that
+  order. The record is the one that the reference model gives for the words
+  in the order sent.
+* Inner layer: for each middle hit the pair search counts the inner hits
+  below each window bound with a decoder that expects them to be the first
+  entries of the inner list, and an inner hit that arrives after the middle
+  hit moves a bound to its own index. The middle hit is then paired with a
+  range of inner entries by index, which need not be the hits inside its
+  window. The result is the same as in strip order only when no window bound
+  of any middle hit lies between two inner hits whose order is swapped.
+
+Otherwise the pairs are wrong. Pairs inside the window can be missed, and
+pairs outside it are formed, with the bend bin limited to 0 to 31 and the
+outer bin to 0 to 31. A range whose start is not below its end issues 128
+pairs that read every entry of the event's inner buffer slot twice, including
+entries left there by older events, and the pair overflow bit stays clear.
+For example, with ``PAIR_LO`` = 0 and ``PAIR_HI`` = 127, inner hits 1100
+then 1000 and one middle hit at 1200 gave 128 pairs and 8 flags in an RTL
+simulation, where strip order gives one pair. The record of such an event
+still carries the event's tag and leaves on time, but its flag bit, count
+and best curvature depend on the arrival timing and on older events, and are
+not specified. The reference model, which counts over the whole inner list,
+does not describe this case either.
+
+The bench case ``out_of_order`` sends outer and middle hits in reverse and
+random order and inner hits swapped where no window bound lies between them,
+and checks the records against the reference model at two pacings.
 
 Decision record
 ---------------

@@ -7,7 +7,7 @@
 NETSIM_NETLIST ?= build/flow/views/blackcap_rms.v
 NETSIM_CHAINS ?= build/flow/reports/scan_chains.txt
 
-.PHONY: chain-flush chain-flush-bad netlist-latency netlist-latency-bad
+.PHONY: chain-flush chain-flush-bad netlist-latency netlist-latency-bad netlist-latency-error-bad
 
 # Flush every scan chain from a random start state
 chain-flush:
@@ -24,3 +24,7 @@ netlist-latency:
 # Show that the latency check fails when it expects 8 cycles
 netlist-latency-bad:
 	sh tests/run_netlist_latency.sh --bad $(NETSIM_NETLIST)
+
+# Show that the latency check fails on an Icarus error in the compile and in the run
+netlist-latency-error-bad:
+	sh tests/run_netlist_latency.sh --bad-error $(NETSIM_NETLIST)

@@ -100,12 +100,13 @@ class CaseBuilder:
             self.write_register(address, value & 0xFFFFFFFF)
 
     # control
-    def barrier(self, idle=0):
-        self.words.append((model.CMD_BARRIER << 60) | idle)
+    def barrier(self, idle=0, scan_mode=None):
+        scan_flags = 0 if scan_mode is None else 1 | (int(scan_mode) << 1)
+        self.words.append((model.CMD_BARRIER << 60) | (scan_flags << 56) | idle)
 
-    def reset(self, which, length=0, delay=0, ring_relative=False):
-        self.words.append((model.CMD_RESET << 60) | (int(ring_relative) << 58) | (which << 56)
-                          | (length << 16) | delay)
+    def reset(self, which, length=0, delay=0, ring_relative=False, scan_pulse=False):
+        self.words.append((model.CMD_RESET << 60) | (int(scan_pulse) << 59)
+                          | (int(ring_relative) << 58) | (which << 56) | (length << 16) | delay)
 
     def end(self):
         self.words.append(model.CMD_END << 60)
@@ -823,6 +824,158 @@ def case_both_reset():
     return trigger_reset_case("both_reset", model.RESET_BOTH, 1008)
 
 
+# scan mode
+
+SCAN_PULSE_FULL_DELAYS = (40, 70, 100, 130)
+SCAN_PULSE_SMALL_DELAYS = range(0, 40)
+SCAN_ROW_BIN = 20
+
+# idle cycles before each pulsed event, longer than the bench's paced interval of 160
+# cycles, so that the event's words are offered as soon as the reset command is reached
+PACED_HOLD = 170
+
+
+def scan_pulse_check(builder, rng, tags):
+    """Closing words after the reset, the threshold again, and an event with its own record."""
+    builder.sync(tags.value)
+    threshold_and_check(builder, rng, tags, 6)
+
+
+def reset_full_flag_event():
+    """full_flag_event at the reset settings and a threshold of 20: all 1024 triplets flag."""
+    inner, middle, outer = full_flag_event()
+    config = model.Config(curv_threshold=RESET_THRESHOLD)
+    table = table_list(reset_table())
+    flags, _ = record_of(config, table, inner, middle, rows_of(outer))
+    assert flags == 1024, "every triplet must flag at the reset settings"
+    return inner, middle, outer
+
+
+def scan_row_events():
+    """A pair whose four outer hits flag, and two hits of the same bin that do not."""
+    inner = plain_hits([2400], 2)
+    middle = middle_hits([2500])
+    outer = plain_hits([2655, 2665, 2675, 2685], 4)
+    other_outer = plain_hits([2600, 2605], 4)
+    config = small_config()
+    table = table_list(small_table())
+    seeds, _ = model.build_seeds(inner, middle, config, table)
+    assert len(seeds) == 1 and seeds[0].outer_bin == SCAN_ROW_BIN, "scan row pair misplaced"
+    assert all(position >> 7 == SCAN_ROW_BIN for position, _ in outer + other_outer)
+    flags, _ = record_of(config, table, inner, middle, rows_of(outer))
+    assert flags == len(outer), "the scan row hits must all flag"
+    stale_flags, _ = record_of(config, table, inner, middle, rows_of(other_outer + outer[2:]))
+    assert stale_flags == len(outer) - 2, "the other hits must not flag"
+    return inner, middle, outer, other_outer
+
+
+def case_scan_mode():
+    rng = random.Random(1010)
+    builder = CaseBuilder("scan_mode")
+    builder.sync()
+    load(builder, {}, reset_table())
+    tags = Tags()
+    threshold_and_check(builder, rng, tags)
+
+    # reset pulses without a clock edge, in scan mode
+    builder.note("trig_rst_n shorter than one period with scan_mode high, while every engine "
+                 "holds a flagged triplet in each stage")
+    for delay in SCAN_PULSE_FULL_DELAYS:
+        builder.barrier(PACED_HOLD)
+        builder.event(tags.next(), *reset_full_flag_event())
+        builder.reset(model.RESET_TRIG, delay=delay, scan_pulse=True)
+        scan_pulse_check(builder, rng, tags)
+    builder.note("the same pulse in each cycle across a two-pair event, so that its last seed "
+                 "passes each stage of the generator")
+    for delay in SCAN_PULSE_SMALL_DELAYS:
+        inner = plain_hits([700, 760], 7)
+        middle = middle_hits([800])
+        outer = plain_hits([880, 900, 940], 3)
+        builder.event(tags.next(), inner, middle, outer)
+        builder.reset(model.RESET_TRIG, delay=delay, scan_pulse=True)
+        builder.sync(tags.value, barrier=False)
+        builder.barrier(PACED_HOLD)
+    threshold_and_check(builder, rng, tags, 6)
+    load(builder, SMALL_REGISTERS, small_table())
+
+    # an event with scan_mode high: the macros are neither written nor read
+    builder.note("an event in scan mode repeats the previous event's hits; it must see the "
+                 "macro outputs of that event and not the rows of its own slot")
+    inner, middle, outer, other_outer = scan_row_events()
+    while tags.value % 8 != 0:
+        builder.event(tags.next(), [], [], [])
+    builder.event(tags.next(), [], middle_hits([1000]), other_outer)
+    for _ in range(6):
+        builder.event(tags.next(), [], [], [])
+    builder.event(tags.next(), inner, middle, outer)
+    builder.barrier(10, scan_mode=True)
+    builder.event(tags.next(), inner, middle, outer)
+    builder.barrier(10, scan_mode=False)
+    builder.event(tags.next(), inner, middle, outer)
+    builder.barrier(10)
+    builder.end()
+    return builder
+
+
+# hits out of strip order
+
+def same_side_of_bounds(first, second, middle):
+    """True when two inner positions lie on the same side of every window bound."""
+    pair_lo = SMALL_REGISTERS[model.REG_PAIR_LO]
+    pair_hi = SMALL_REGISTERS[model.REG_PAIR_HI]
+    for pos_middle, _ in middle:
+        if (first < pos_middle - pair_hi) != (second < pos_middle - pair_hi):
+            return False
+        if (first <= pos_middle - pair_lo) != (second <= pos_middle - pair_lo):
+            return False
+    return True
+
+
+def shuffled_event(rng):
+    """Middle and outer layers shuffled, and neighbouring inner hits swapped where no
+    window bound of a middle hit lies between them."""
+    while True:
+        inner, middle, outer = small_event(rng, 16, 6, 12)
+        middle = rng.sample(middle, len(middle))
+        outer = rng.sample(outer, len(outer))
+        swaps = 0
+        for index in range(0, len(inner) - 1, 2):
+            if same_side_of_bounds(inner[index][0], inner[index + 1][0], middle):
+                inner[index], inner[index + 1] = inner[index + 1], inner[index]
+                swaps += 1
+        if swaps >= 2:
+            return inner, middle, outer
+
+
+def case_out_of_order():
+    rng = random.Random(1011)
+    builder = CaseBuilder("out_of_order")
+    builder.sync()
+    load(builder, SMALL_REGISTERS, small_table())
+    tags = Tags()
+
+    # one layer out of order at a time
+    builder.note("outer hits in reverse and random order: each row fills in arrival order")
+    inner, middle, outer = full_flag_event()
+    builder.event(tags.next(), inner, middle, list(reversed(outer)))
+    inner, middle, outer = dr9_event()
+    builder.event(tags.next(), inner, middle, rng.sample(outer, len(outer)))
+    builder.note("middle hits in reverse order: seeds follow the middle arrival order")
+    builder.event(tags.next(), inner, list(reversed(middle)), outer)
+    inner, middle, outer = full_flag_event()
+    builder.event(tags.next(), inner, rng.sample(middle, len(middle)), outer)
+    builder.barrier(10)
+
+    # every layer out of order
+    builder.note("middle and outer shuffled, inner hits swapped only where no window bound "
+                 "lies between them")
+    for _ in range(8):
+        builder.event(tags.next(), *shuffled_event(rng))
+    builder.barrier(10)
+    builder.end()
+    return builder
+
+
 def case_ring_reset():
     rng = random.Random(1007)
     builder = CaseBuilder("ring_reset")
@@ -1178,7 +1331,8 @@ def report(builder, runner, written):
 
 
 CASES = [case_workload, case_saturated, case_dr_cases, case_overflow, case_config_table,
-         case_trig_reset, case_ring_reset, case_both_reset, case_random]
+         case_trig_reset, case_ring_reset, case_both_reset, case_random, case_scan_mode,
+         case_out_of_order]
 
 if __name__ == "__main__":
     sys.exit(main())

@@ -283,24 +283,25 @@ module bc_tb;
     if ($value$plusargs("skew=%d", value)) begin
       skew_delay = value;
     end
-    case (pace_name)
-      "paced": pace = PACE_PACED;
-      "saturated": pace = PACE_SATURATED;
-      "skew_inner": begin
-        pace = PACE_SKEW;
-        skew_layer = 0;
-      end
-      "skew_middle": begin
-        pace = PACE_SKEW;
-        skew_layer = 1;
-      end
-      "skew_outer": begin
-        pace = PACE_SKEW;
-        skew_layer = 2;
-      end
-      "random": pace = PACE_RANDOM;
-      default: fail($sformatf("unknown +pace=%s", pace_name));
-    endcase
+    // compare with if, since Icarus cannot take a string case
+    if (pace_name == "paced") begin
+      pace = PACE_PACED;
+    end else if (pace_name == "saturated") begin
+      pace = PACE_SATURATED;
+    end else if (pace_name == "skew_inner") begin
+      pace = PACE_SKEW;
+      skew_layer = 0;
+    end else if (pace_name == "skew_middle") begin
+      pace = PACE_SKEW;
+      skew_layer = 1;
+    end else if (pace_name == "skew_outer") begin
+      pace = PACE_SKEW;
+      skew_layer = 2;
+    end else if (pace_name == "random") begin
+      pace = PACE_RANDOM;
+    end else begin
+      fail($sformatf("unknown +pace=%s", pace_name));
+    end
     for (int i = 0; i < 5; i++) begin
       random_state[i] = 32'h9E37_79B9 ^ (32'(seed) * 32'h0101_0101) ^ (32'(i + 1) << 20);
       if (random_state[i] == 0) begin
@@ -884,6 +885,13 @@ module bc_tb;
     repeat (int'(cmd_mem[index][31:0])) @(posedge trig_clk);
     $display("tb: barrier %0d passed at cycle %0d, %0d records", marker_ptr, cycle, rec_ptr);
     marker_ptr++;
+
+    // set scan_mode between two edges, with the traffic settled
+    if (cmd_mem[index][56]) begin
+      #(RESET_PHASE * trig_period_ns);
+      scan_mode = cmd_mem[index][57];
+      $display("tb: scan_mode %0b at cycle %0d", scan_mode, cycle);
+    end
   endtask
 
   // run a reset
@@ -923,6 +931,12 @@ module bc_tb;
       @(posedge trig_clk);
       repeat (delay) @(posedge trig_clk);
       #(RESET_PHASE * trig_period_ns);
+    end
+
+    // pulse trig_rst_n between two edges with the reset synchronizer bypassed
+    if (word[59]) begin
+      run_scan_pulse(which);
+      return;
     end
 
     // size the pulse
@@ -983,6 +997,51 @@ module bc_tb;
         ring_dropped[p] = 1'b1;
       end
     end
+  endtask
+
+  // run a trigger reset shorter than one trig_clk period, in scan mode
+  // With scan_mode high the reset port acts on the trigger domain at once,
+  // so no clock edge falls inside the reset. Every register with a reset must
+  // clear without one. scan_mode stays high for three edges after the
+  // release, while the synchronizer refills, so that it ends no second reset.
+  task automatic run_scan_pulse(input int which);
+    realtime duration;
+    if (which != 1) begin
+      fail("a scan-mode reset pulse is for trig_rst_n alone");
+    end
+    duration = (1.0 - 2.0 * RESET_PHASE) * trig_period_ns;
+    $display("tb: reset %0d (trig_rst_n in scan mode) for %0.1f ns at cycle %0d, %0d of %0d records before it",
+             marker_ptr, duration, cycle,
+             rec_ptr - ((marker_ptr > 0) ? marker_records[marker_ptr - 1] : 0),
+             marker_records[marker_ptr] - ((marker_ptr > 0) ? marker_records[marker_ptr - 1] : 0));
+    scan_mode = 1'b1;
+    trig_rst_n = 1'b0;
+    rec_ptr = marker_records[marker_ptr];
+    for (int l = 0; l < 3; l++) begin
+      for (int t = 0; t < 64; t++) begin
+        close_cycle[l][t] = -1;
+      end
+    end
+    marker_ptr++;
+    #(duration);
+
+    // release and drop what the reset cut off
+    trig_rst_n = 1'b1;
+    for (int l = 0; l < 3; l++) begin
+      queue_head[l] = queue_tail[l];
+      layer_events[l] = 0;
+      random_hold[l] = 0;
+    end
+    drop_generation++;
+    ring_tail = ring_send_ptr;
+    for (int p = ring_return_ptr; p < ring_send_ptr; p++) begin
+      ring_dropped[p] = 1'b1;
+    end
+    repeat (3) @(posedge trig_clk);
+    #(RESET_PHASE * trig_period_ns);
+    scan_mode = 1'b0;
+    paced_event = 0;
+    paced_start = cycle;
   endtask
 
   // print the run's figures

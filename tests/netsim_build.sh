@@ -4,6 +4,12 @@
 # prefix of their progress lines) and netsim_progress and defining fail().
 netsim_run_timeout=${NETSIM_RUN_TIMEOUT:-1800}
 
+# Lines of a vvp log that report an error
+netsim_error_lines='^(VVP ERROR|ERROR|Error|FATAL|Fatal|%[a-z/]+ error|internal error|vvp: )'
+
+# Further root modules, set by a failure demonstration
+netsim_extra_tops=${netsim_extra_tops:-}
+
 # The kit's flip-flop models switch their outputs with no delay. Behind a
 # clock tree of zero-delay buffers a flip-flop on a short branch would then
 # change before one on a longer branch has sampled it, so every flip-flop
@@ -41,8 +47,21 @@ netsim_compile() {
   command -v iverilog >/dev/null || fail "iverilog is not installed"
   echo "$label: compiling $top with Icarus"
   started=$(date +%s)
-  iverilog -g2012 -DFUNCTIONAL -s "$top" -I "$include_dir" -o "$output" "$@" >"$output.log" 2>&1 \
+  iverilog -g2012 -DFUNCTIONAL -s "$top" $netsim_extra_tops -I "$include_dir" -o "$output" "$@" >"$output.log" 2>&1 \
     || { grep -v 'sorry: ifnone' "$output.log" | head -5; fail "Icarus could not compile $top (see $output.log)"; }
+
+  # fail on any error that Icarus let pass, and with netsim_strict set on
+  # any unsupported construct other than the cell models' ifnone paths
+  # The chain flush forces flip-flop states, which Icarus reports as only
+  # partly supported, so it leaves netsim_strict unset.
+  compile_errors=$(grep -c -i 'error' "$output.log")
+  if [ "${netsim_strict:-0}" = 1 ]; then
+    compile_errors=$(grep -i 'error\|sorry' "$output.log" | grep -v -c 'sorry: ifnone')
+  fi
+  if [ "$compile_errors" -gt 0 ]; then
+    grep -i 'error\|sorry' "$output.log" | grep -v 'sorry: ifnone' | head -5
+    fail "Icarus reported $compile_errors errors or unsupported constructs compiling $top (see $output.log)"
+  fi
   echo "$label: compiled in $(( $(date +%s) - started )) s ($(grep -c 'sorry: ifnone' "$output.log") timing paths of the cell models ignored)"
 }
 
@@ -62,4 +81,16 @@ netsim_run() {
     fail "the simulation ran past $netsim_run_timeout s (see $log)"
   fi
   echo "$label: simulated in $(( $(date +%s) - started )) s"
+}
+
+# Fail on an error that vvp reports in a run: $1 log
+# vvp goes on after an instruction fails, so the exit status alone misses it.
+netsim_run_errors() {
+  status=$(cat "$1.status" 2>/dev/null || echo 1)
+  run_errors=$(grep -c -E "$netsim_error_lines" "$1")
+  if [ "$run_errors" -gt 0 ]; then
+    grep -E "$netsim_error_lines" "$1" | head -5
+    fail "Icarus reported $run_errors errors in the run (see $1)"
+  fi
+  [ "$status" -eq 0 ] || fail "vvp ended with status $status (see $1)"
 }
