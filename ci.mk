@@ -73,3 +73,45 @@ signoff-own: chain-flush netlist-latency xcheck scan-capture check-final cloned-
 # Floorplan, utilization and scan check on the final database
 check-final:
 	CHECK_DB=$(FLOW_BUILD)/final.odb $(OPENROAD) $(CURDIR)/scripts/check_floorplan.tcl
+
+# Lost tags ahead of a 128-pair event at saturated pacing (design review,
+# row D). Each retirement takes two cycles, so the event behind the lost
+# tags misses the decision latency limit in the present RTL. The target is a
+# listed miss and stays out of ci until event control is fixed.
+LOST_LATENCY := build/lost_latency
+LOST_LATENCY_CASES := lost_run3 lost_run7
+LOST_LATENCY_MODELS = $(foreach m,$(SRAM_MACROS) RM_IHPSG13_1P_core_behavioral_bm_bist \
+                        RM_IHPSG13_2P_core_behavioral_bm_bist_ideal,$(SRAM_DIR)/verilog/$(m).v) \
+                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+                      $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+
+# Build the bench with the kit's models and run the lost-tag cases
+.PHONY: lost-latency
+lost-latency:
+	rm -rf $(LOST_LATENCY)
+	mkdir -p $(LOST_LATENCY)
+	@echo "lost-latency: building the bench with Verilator in $(LOST_LATENCY)"
+	@files=$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  || { echo "lost-latency: cannot read the file list in design.json"; exit 1; }; \
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL \
+	    --x-initial unique --x-assign unique --top-module bc_tb -Mdir $(LOST_LATENCY)/obj -j 2 \
+	    $(LOST_LATENCY_MODELS) $$files tb/bc_tb.sv >$(LOST_LATENCY)/build.log 2>&1 \
+	  || { echo "lost-latency: the build failed (see $(LOST_LATENCY)/build.log)"; exit 1; }
+	@failed=0; \
+	for name in $(LOST_LATENCY_CASES); do \
+	  log=$(LOST_LATENCY)/$$name.log; \
+	  echo "lost-latency: running $$name at saturated pacing"; \
+	  status=0; \
+	  $(LOST_LATENCY)/obj/Vbc_tb +verilator+seed+1 +test=$$name +pace=saturated +period_ns=8.7 >$$log 2>&1 \
+	    || status=$$?; \
+	  grep -E "^(BENCH FAIL|FIGURE decision_latency)" $$log | sed "s/^/lost-latency: $$name: /"; \
+	  last=$$(grep -v "^- " $$log | tail -n 1); \
+	  if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" $$log; then \
+	    echo "lost-latency: $$name passed"; \
+	  else \
+	    echo "lost-latency: $$name failed (see $$log)"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	echo "lost-latency: $$failed of $(words $(LOST_LATENCY_CASES)) cases failed"; \
+	[ $$failed -eq 0 ]

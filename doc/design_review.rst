@@ -5,7 +5,9 @@ The plan of Blackcap-RMS was reviewed before design work against the
 requirements alone. Each finding below is a case that was worked through the
 plan and failed. The fixes are part of :doc:`plan` and :doc:`interface`. A
 second review covered the later changes to the ready rule, scan and pair
-selection (rows A to C). Rows M-1 to M-4 are the mutants that survived the
+selection (rows A to C). A third review covered the change that checks first words
+from registered header fields (commit ebb5787); its one fault, row D, is
+older than that change and open. Rows M-1 to M-4 are the mutants that survived the
 bench in the sign-off run of r1, with the test that now fails on each, or
 the reason why no port can show it. They change neither the design nor the
 mutant draw.
@@ -201,6 +203,18 @@ exist yet or has not passed.
      - overflow, run once with the inner layer first (``skew_inner``) and once
        with the middle layer first (``skew_middle``) against the same records
      - passes
+   * - D
+     - Three tags are lost on the inner and middle layers but sent on the
+       outer layer, and a 128-pair event follows whose inner and middle words
+       close last, at saturated pacing. Event control retires one head every
+       two cycles, so the event starts at T+8 instead of T+2. Its record
+       leaves at T+152, and at T+160 behind seven lost tags (commit 8580572).
+     - serious
+     - Retire a stale head before the event completes (plan, Event control).
+       Not yet made in the RTL.
+     - ``make lost-latency`` (``lost_run3`` and ``lost_run7``, saturated);
+       outside ci until the fix
+     - open
    * - M-1
      - Mutants 15 and 99: the read enable of outer macro 0 forced on, or
        ``scan_mode`` forced low in it. In functional use the extra reads

@@ -976,6 +976,85 @@ def case_out_of_order():
     return builder
 
 
+# lost events ahead of a full event
+
+LOST_OUTER_STEP = 100
+LOST_IDLE = 50
+
+
+def lost_run_case(name, lost, seed):
+    """Tags lost on the inner and middle layers but sent on the outer layer, ahead of a
+    128-pair event whose inner and middle layers close last. The same event runs first
+    with no lost tag ahead of it."""
+    rng = random.Random(seed)
+    builder = CaseBuilder(name)
+    builder.sync()
+    load(builder, WORKLOAD_REGISTERS, workload_table())
+    pair_lo = WORKLOAD_REGISTERS[model.REG_PAIR_LO]
+    pair_hi = WORKLOAD_REGISTERS[model.REG_PAIR_HI]
+    inner, middle, outer = limit_event(rng, pair_lo, pair_hi, 0, 0, exact=model.MAX_PAIRS)
+
+    # keep eight outer hits, so that the outer layer closes before the other two
+    outer = outer[:model.ROW_SLOTS]
+    close_last = (OUTER, INNER, MIDDLE)
+    tags = Tags()
+
+    # the event alone
+    builder.note("a 128-pair event with no lost tag ahead, inner and middle closing last")
+    builder.event(tags.next(), inner, middle, outer, order=close_last)
+    builder.barrier(LOST_IDLE)
+
+    # the same event behind the lost tags
+    builder.note(f"{lost} tags lost on the inner and middle layers and sent on the outer layer, "
+                 "then the same event")
+    for _ in range(lost):
+        tag = tags.next()
+        builder.event(tag, None, None, plain_hits([LOST_OUTER_STEP * tag]))
+    builder.event(tags.next(), inner, middle, outer, order=close_last)
+    closing_index = len(builder.words) - 1
+    builder.barrier(LOST_IDLE)
+    builder.end()
+    check_lost_run(builder, lost, inner, middle, outer, closing_index)
+    return builder
+
+
+def check_lost_run(builder, lost, inner, middle, outer, closing_index):
+    """The lost tags retire with mismatch records, and the event behind them gives the
+    record of the event alone, checked from its last middle word."""
+    expected, _ = model.run_words(builder.words)
+    records = [(word >> 40) & 0xFFFF for word in expected if word >> 56 == 1]
+    values = [model.decode_record(word & 0xFFFFFFFFFF)
+              for word in expected if word >> 56 == 1]
+    assert len(values) == lost + 2, "a lost run gives other than one record a tag"
+    config = model.Config(pair_lo=WORKLOAD_REGISTERS[model.REG_PAIR_LO],
+                          pair_hi=WORKLOAD_REGISTERS[model.REG_PAIR_HI],
+                          ext_offset=WORKLOAD_REGISTERS[model.REG_EXT_OFFSET],
+                          bend_shift=WORKLOAD_REGISTERS[model.REG_BEND_SHIFT],
+                          sag_window=WORKLOAD_REGISTERS[model.REG_SAG_WINDOW],
+                          curv_threshold=WORKLOAD_REGISTERS[model.REG_CURV_THRESHOLD])
+    count, best = record_of(config, table_list(workload_table()), inner, middle,
+                            rows_of(outer))
+    for value in (values[0], values[-1]):
+        assert (value["count"], value["best"], value["status"]) == (count, best, 0), \
+            "the event's record differs from the model's reduction"
+    assert count > 0, "the event flags nothing"
+    for tag, value in enumerate(values[1:-1], start=1):
+        assert value == model.decode_record(model.make_record(tag, False, 0, 0,
+                                                              model.STATUS_MISMATCH)), \
+            f"lost tag {tag} does not retire with a mismatch record"
+    assert records[1:-1] == [model.NO_LATENCY] * lost, "a retired tag has a latency check"
+    assert records[-1] == closing_index, "the latency is not counted from the last middle word"
+    assert builder.words[closing_index] >> 56 == (model.CMD_HIT << 4) | MIDDLE
+
+
+def case_lost_run3():
+    return lost_run_case("lost_run3", 3, 1012)
+
+
+def case_lost_run7():
+    return lost_run_case("lost_run7", model.SLOTS - 1, 1013)
+
+
 def case_ring_reset():
     rng = random.Random(1007)
     builder = CaseBuilder("ring_reset")
@@ -1332,7 +1411,7 @@ def report(builder, runner, written):
 
 CASES = [case_workload, case_saturated, case_dr_cases, case_overflow, case_config_table,
          case_trig_reset, case_ring_reset, case_both_reset, case_random, case_scan_mode,
-         case_out_of_order]
+         case_out_of_order, case_lost_run3, case_lost_run7]
 
 if __name__ == "__main__":
     sys.exit(main())
