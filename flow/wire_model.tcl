@@ -36,9 +36,9 @@ namespace eval wire_model {
 
   # Resistance factors, the same at every corner
   # The kit's rules give 0.44 ohm/um on Metal2 to Metal5 at the 0.20 um
-  # minimum width, and the extracted resistors of all nets sum to what
-  # that value and the cut resistances give for the routed wire and vias
-  # (16.5 Mohm). The factor is 0.44 ohm/um over the platform's value, which
+  # minimum width, and the extracted resistors of all signal nets sum to
+  # what that value and the cut resistances give for the routed wire and
+  # vias (16.3 Mohm). The factor is 0.44 ohm/um over the platform's value, which
   # carried the via resistance in the wire.
   variable resistance_factors {
     Metal2 0.1736
@@ -58,13 +58,14 @@ namespace eval wire_model {
     TopVia2 2.2E-3
   }
 
-  # Wire values for placement estimates
-  # Per um of routed wire, with the vias, the extraction gives 2.11 ohm/um
-  # and 0.192 fF/um at nominal over all signal nets, against 2.07 ohm/um and
-  # 0.173 fF/um in the platform. The clock nets give 1.68 ohm/um and
-  # 0.158 fF/um, against 2.49 ohm/um and 0.145 fF/um.
-  variable signal {2.07259E-03 1.018 1.73072E-04 1.11}
-  variable clock {2.48603E-03 0.676 1.44812E-04 1.09}
+  # Wire values for placement estimates: resistance, factor, capacitance, factor
+  # Per um of routed wire, vias included, the extraction gives 2.07 ohm/um
+  # and 0.192 fF/um at nominal on the signal nets, against 2.07 ohm/um and
+  # 0.173 fF/um in the platform, and 2.58 ohm/um and 0.195 fF/um on the
+  # clock nets, against 2.49 ohm/um and 0.145 fF/um. The detour of routed
+  # wire over the placement's Steiner length is not in these factors.
+  variable signal {2.07259E-03 1.00 1.73072E-04 1.11}
+  variable clock {2.48603E-03 1.04 1.44812E-04 1.34}
 
   # Capacitance scale of each corner, as in sign-off's extraction
   variable corners {slow 1.12 typ 1.00 fast 0.88}
