@@ -1,0 +1,115 @@
+Closure of the sign-off misses of r1: experiments and run r2
+=============================================================
+
+Run r1 ended SIGNOFF OPEN with four open checks: slack, electrical, antenna
+and clocks. This record holds the experiments that decided the flow of run
+r2 and the figures of r2 itself. Setup is at slow_1p08V_125C with 5%
+derates and 0.26 ns uncertainty.
+
+Wire model (run corr)
+---------------------
+
+``runs/correlation-r1.rst`` compares the flow's global-route estimate of r1
+with sign-off's extraction net by net. Capacitance per um was the cause:
+the platform gives Metal5 0.086 fF/um against 0.213 fF/um extracted, and
+Metal4 is 28% low. ``flow/wire_model.tcl`` scales each layer per corner
+(Metal2 to Metal5 by 1.05, 1.16, 1.38 and 2.48 at slow), sets the kit's
+0.44 ohm/um and sign-off's cut resistances. On r1's global-route database
+the estimate moves from -0.612 ns to -1.454 ns against sign-off's
+-1.390 ns. Every stage from the floorplan on reads this model.
+
+Repair at global route (run grt-rep)
+------------------------------------
+
+``flow/global_route.tcl`` with ``GRT_REPAIR = 1`` on r1's tree database,
+with the platform's wire values (the model above did not exist yet), slow,
+typical and fast corners loaded:
+
+==================  ===========  ==========  =========  =========  ==========
+step                setup (ns)   hold slow   hold typ   hold fast  electrical
+==================  ===========  ==========  =========  =========  ==========
+before repair       -0.612       -0.648      -0.253     -0.224     76
+after repair        +0.077       +0.033      +0.078     -0.015     2
+with 495 diodes     +0.081       -0.002      +0.031     -0.023     198
+==================  ===========  ==========  =========  =========  ==========
+
+The repair inserted 145 buffers for slew and capacitance, 18 for setup and
+314 for hold. The diodes, each a load on its net, raised the electrical
+violators from 2 to 198 (fanout of the pair search's gain buffers over 8,
+slew). The stage now runs ``repair_design`` and hold repair again after the
+diodes, and checks the antennas last.
+
+Layer adjustments (run grt-adj)
+-------------------------------
+
+Global routing on the same database with adjustments of 0.65, 0.50, 0.15
+and 0.15 on Metal2 to Metal5 (the placer's values) stopped with GRT-0116:
+congestion left after 30 iterations. The routing stage keeps 0.40, 0.30,
+0.10 and 0.10.
+
+Stack channels (runs sc0 to sc3)
+--------------------------------
+
+``runs/stack-channel.rst``: placing the first stage of each stacked macro
+pin in the channel cleared every outer-macro pin violation at global route,
+but overflow rose from 99 to 237 in a global route without repair. The
+option is off (``STACK_FIRST_STAGES = 0``); the macro-pin nets are left to
+the repair at global route with the calibrated model.
+
+Placement with the calibrated model (runs r2a, dpA, dpB)
+--------------------------------------------------------
+
+The first try of r2 (r2a) exported the three corners to every stage and
+kept the guard that skips ``repair_timing`` when the worst path misses by
+more than 6 ns. ``repair_design`` left -6.821 ns, through chains of up to
+13 gain buffers (``sg13g2_buf_4``, fanout 8, 160 to 250 fF each) from
+``u_seed_gen/issue_row_addr[2]`` into ``u_outer_bank``; the timing repair was
+skipped and placement ended at -6.803 ns. r2a was stopped at global route.
+From its global placement, with both corners only:
+
+===  ===============================  ================  ===================
+run  wire model at placement          after repair      placed, judged with
+                                      design (ns)       the calibrated model
+===  ===============================  ================  ===================
+dpA  calibrated, guard 12 ns          -3.475            -1.130 (TNS -866)
+dpB  platform values, guard 12 ns     -2.448            -1.538 (TNS -1,302)
+===  ===============================  ================  ===================
+
+The flow keeps the calibrated model from placement on and the guard at
+12 ns, and loads the typical corner only after placement.
+
+Clock slew at the typical corner
+--------------------------------
+
+In r1 the middle ingest's clock gate ``u_ingest_middle/u_clock_gate/u_cell``
+stands at (1547, 764) um, west of the middle buffer, while its 49 registers
+lie around that macro. The builder made no clusters behind the gate; its
+H-tree branch points fell on the macro and two buffers were legalized
+400 um south of their six registers at (2040-2075, 873-896) um, each
+driving a net of about 1 mm. The slew there is high at every corner (400,
+350 and 310 ps at slow, typical and fast at the placement estimate);
+sign-off judges clock slew at the typical corner only. The tree stage now
+moves each branch buffer to the centre of its loads, outside macros and
+their halos, when it stands more than 50 um away, and reports clock-pin
+slew at all three corners. On r1's clone database this cut the typical
+pins over 150 ps from 53 (worst 460 ps) to 18 (worst 390 ps) at the
+placement estimate.
+
+Register cloning
+----------------
+
+The clone stage looked through buffers only, so ``u_pair_search/
+inner_key_lo[5]`` showed 51 of its 129 loads (79 lie behind a synthesis
+inverter) and kept a chain of six ``sg13g2_buf_4``. It now looks through
+inverters, splits the loads at the median of the longer side until each
+copy needs one buffer level (at most 64 loads and 700 um), and allows up to
+24 copies. On r1's placement with wire capacitance x1.25 the five
+pair-search groups moved from -0.166 to +1.969 ns (issuing_first) and
+similar. ``remaining[*]`` and ``u_outer_bank/occupancy[*]`` are logic paths,
+not register fanout, and are left to repair.
+
+Run r2
+------
+
+RTL of commit ebb5787 (first words checked from registered header fields),
+flow of commit 98c2656 and later. Figures follow below as the stages end.
