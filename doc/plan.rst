@@ -441,6 +441,11 @@ its reason from a report, a review or a failing test. The locked limits hold the
 Physical flow
 -------------
 
+Every stage reads the wire model of ``flow/wire_model.tcl``: layer and via
+resistance and capacitance per corner, fitted to the sign-off extraction of
+run r1 (``runs/correlation-r1.rst``). The stages after placement time the
+slow, typical and fast corners.
+
 ``make gds`` runs every stage after synthesis; each stage saves its
 database and runs again only when the content of its inputs changes
 (``flow/flow.mk``, ``flow/post.mk``).
@@ -457,16 +462,24 @@ pdn             rails, straps and the Metal5 grid over the macros
 global place    soft blockages over the stack channels, placement, chains
                 stitched by location (8 on ``trig_clk``, 1 on ``ring_clk``)
 detail place    repair of slew, capacitance and setup, legalization
-clone           registers whose loads span more than 700 um, or have more than
-                64 loads, get up to 4 copies, each placed at its loads;
-                the list is ``reports/cloned_registers.txt``
+clone           registers whose loads (through buffers and inverters) span more
+                than 700 um or number more than 64 are split at the median
+                of the longer side until each copy drives one buffer level;
+                up to 24 copies, each at the centre of its loads; the list
+                is ``reports/cloned_registers.txt``
 cts             a tree for each clock from its west-edge pin: leaves of at
                 most 8 sinks (the Liberty fanout limit), buffers every 200 um
-                along the strip, macro clock pins clustered with the registers
+                along the strip, macro clock pins clustered with the
+                registers; branch buffers moved to the centre of their loads
+                outside macros; clock-pin slew reported at slow, typical
+                and fast
 repair          SDC read again with the tree built; slew, setup and hold
-                repaired at both corners
-global route    Metal2 to Metal5, no overflow allowed; diodes for antennas
-detail route    Metal2 to Metal5 on 6 threads; one round of diodes
+                repaired at slow, typical and fast
+global route    Metal2 to Metal5, no overflow allowed; slew, capacitance
+                (10% margins), setup (0.10 ns margin) and hold repaired on
+                the global-route parasitics; diodes at a 30% ratio margin,
+                then slew and hold repaired again
+detail route    Metal2 to Metal5 on 12 threads; one round of diodes
 eco             extraction, then slew, setup and hold repair on the
                 extracted parasitics; only new and resized cells move, and
                 only their nets are routed again; two rounds of diodes
