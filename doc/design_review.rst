@@ -171,8 +171,7 @@ exist yet or has not passed.
      - sign-off timing at the slow corner. In run r1 the worst read path of
        the inner buffer, ``B_DOUT[0]`` to ``u_seed_gen/inner_hit_c[0]``,
        misses by 0.219 ns, and the middle buffer's keeps +0.648 ns
-       (``sta.tsv`` of r1's sign-off, func mode); the read data crosses
-       the centre to the seed generator on an unbuffered wire
+       (``sta.tsv`` of r1's sign-off, func mode)
      - open
    * - A
      - Holding back only the closing word cannot give ``ready`` from a register
