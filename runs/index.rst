@@ -19,4 +19,12 @@ c1     4d23da2      tree repair     -0.135       -0.9          +0.050      n/a  
 g1     3104a95      global route    -1.321       n/a           -0.464      3,720     n/a    n/a          :doc:`route-first`
 g2     pre-9be7761  global route    -0.612       -10.4         -0.224      0         n/a    n/a          :doc:`route-first`
 r1     a26a7f6      routed, no ECO  -1.390       -753.8        -0.238      0         0      1.311        :doc:`routed-first`
+corr   35a1814      global route    -1.454 est.  -641.8        n/a         0         n/a    n/a          :doc:`correlation-r1`
+grtr   pre-07635af  global route    +0.081       0.0           -0.023      0         n/a    n/a          :doc:`closure-second`
+grta   pre-07635af  global route    n/a          n/a           n/a         GRT-0116  n/a    n/a          :doc:`closure-second`
+sc0-3  pre-07635af  global route    -0.964 to    n/a           n/a         99 to     n/a    n/a          :doc:`stack-channel`
+                                    -1.476                                 237
+r2a    ebb5787      tree repair     -6.740       -5,335.1      +0.050      n/a       n/a    n/a          :doc:`closure-second`
+dpA    055d0c5      detail place    -1.130       -865.9        n/a         n/a       n/a    1.195        :doc:`closure-second`
+dpB    055d0c5      detail place    -1.538       -1,301.6      n/a         n/a       n/a    n/a          :doc:`closure-second`
 =====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================
