@@ -73,13 +73,26 @@ if {$::env(GRT_REPAIR)} {
 repair_antennas sg13g2_antennanp -iterations $::env(GRT_ANTENNA_ITERATIONS) \
   -ratio_margin $::env(GRT_ANTENNA_MARGIN)
 check_placement -verbose
+check_antennas -report_file $reports/grt_antennas.rpt
 global_connect
 
-# Repair again what the diodes and the reroute left
+# Estimate the global-route parasitics again
+# In run r2 the estimate right after the diodes stopped with EST-0104
+# (inconsistent parasitics state) when check_antennas had not run first;
+# a placement estimate clears the state before the global-route one.
+proc estimate_routed {} {
+  if {[catch {estimate_parasitics -global_routing} message]} {
+    puts "Global route: estimate failed ($message), estimated from placement first"
+    estimate_parasitics -placement
+    estimate_parasitics -global_routing
+  }
+}
+estimate_routed
+
+# Repair again what the diodes left
 # In an experiment on the r1 tree database, 2 violators after the repair
-# became 198 (fanout of the gain buffers in the pair search, slew) once the
-# diodes were in; repair_design clears them before detailed routing.
-estimate_parasitics -global_routing
+# became 198 once the diodes were in (slew, and fanout of the pair search's
+# gain buffers); repair_design and hold repair run again on them.
 if {$::env(GRT_REPAIR) && [electrical_violators $reports/grt_electrical_diodes.rpt] > 0} {
   global_route -start_incremental
   repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
@@ -88,11 +101,11 @@ if {$::env(GRT_REPAIR) && [electrical_violators $reports/grt_electrical_diodes.r
   check_placement -verbose
   global_route -end_incremental -congestion_report_file $reports/congestion_diodes.rpt
   global_connect
+  check_antennas -report_file $reports/grt_antennas.rpt
+  estimate_routed
 }
-check_antennas -report_file $reports/grt_antennas.rpt
 
 # Report the result
-estimate_parasitics -global_routing
 set slack [worst_slack -corner slow -max]
 set tns [total_negative_slack -corner slow -max]
 set hold [worst_slack -corner fast -min]
