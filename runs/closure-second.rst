@@ -111,5 +111,38 @@ not register fanout, and are left to repair.
 Run r2
 ------
 
-RTL of commit ebb5787 (first words checked from registered header fields),
-flow of commit 98c2656 and later. Figures follow below as the stages end.
+RTL of commit ebb5787 (first words checked from registered header
+fields); flow of commit e3c8ed5 up to the repair after the tree, and of
+commit 3102a59 from global routing on. Synthesis to the repair after the
+tree ran once; global routing stopped once with EST-0104 after
+its repair and ran again with the fixed script. Setup is the flow mode's
+(both clocks, scan paths open) unless named func.
+
+==============  ===========================================================
+stage           result
+==============  ===========================================================
+floorplan       die 3,592.64 x 915.86 um fixed; the present synthesis gives
+                52.0% starting utilization inside it
+placement       70,142 instances, 1,192,959 um2; setup -0.286 ns, TNS
+                -13.0 ns (func +0.176 ns), with the calibrated wire model
+clone           140 registers, 397 copies, at most 2 buffer levels from a
+                copy to its loads; setup -0.035 ns, TNS 0.0
+                (``build/flow/reports/cloned_registers.txt``)
+clock tree      279 of 1,709 branch buffers moved, at most 715 um.
+                ``trig_clk`` at slow: 8,999 registers, 3.144 to 4.040 ns
+                (mean 3.435 ns); ``ring_clk`` 1.924 to 3.081 ns. Clock pins
+                over 150 ps at the placement estimate: 15 at slow, 12 at
+                typical (worst 210 ps, middle buffer clock pins), 2 at fast
+repair          setup -0.085 ns, TNS -0.5 ns; hold +0.045 ns at fast;
+                74,830 instances
+global route    before repair: setup -0.266 ns, TNS -3.4 ns; hold -0.064,
+                -0.065 and -0.095 ns at slow, typical and fast; 91
+                electrical violators. After repair (275 buffers for slew
+                and capacitance, 6 for setup, 85 for hold): setup
+                +0.080 ns, hold +0.169, +0.112 and +0.053 ns, 1 electrical
+                violator, no overflow
+==============  ===========================================================
+
+On r1's global-route database the same wire model read -1.454 ns before
+repair; r2 reads -0.266 ns, after the clone stage's copies of the
+pair-search keys and the registered first-word check.
