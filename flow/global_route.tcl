@@ -79,7 +79,8 @@ global_connect
 # Estimate the global-route parasitics again
 # In run r2 the estimate right after the diodes stopped with EST-0104
 # (inconsistent parasitics state) when check_antennas had not run first;
-# a placement estimate clears the state before the global-route one.
+# with it first the estimate passed. Should it fail, a placement estimate
+# clears the state before the global-route one.
 proc estimate_routed {} {
   if {[catch {estimate_parasitics -global_routing} message]} {
     puts "Global route: estimate failed ($message), estimated from placement first"
@@ -89,21 +90,10 @@ proc estimate_routed {} {
 }
 estimate_routed
 
-# Repair again what the diodes left
-# In an experiment on the r1 tree database, 2 violators after the repair
-# became 198 once the diodes were in (slew, and fanout of the pair search's
-# gain buffers); repair_design and hold repair run again on them.
-if {$::env(GRT_REPAIR) && [electrical_violators $reports/grt_electrical_diodes.rpt] > 0} {
-  global_route -start_incremental
-  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file $reports/congestion_diodes.rpt
-  global_connect
-  check_antennas -report_file $reports/grt_antennas.rpt
-  estimate_routed
-}
+# The diodes are loads, and they add slew on the nets that they join. A
+# second repair after them, in an incremental global route,
+# stopped with EST-0104 in run r2, so the count with the diodes is
+# reported here and left to the routed ECO.
 
 # Report the result
 set slack [worst_slack -corner slow -max]
