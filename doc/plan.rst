@@ -477,8 +477,8 @@ repair          SDC read again with the tree built; slew, setup and hold
                 repaired at slow, typical and fast
 global route    Metal2 to Metal5, no overflow allowed; slew, capacitance
                 (10% margins), setup (0.10 ns margin) and hold repaired on
-                the global-route parasitics; diodes at a 30% ratio margin,
-                then slew and hold repaired again
+                the global-route parasitics at slow, typical and fast;
+                diodes at a 30% ratio margin
 detail route    Metal2 to Metal5 on 12 threads; one round of diodes
 eco             extraction, then slew, setup and hold repair on the
                 extracted parasitics; only new and resized cells move, and
