@@ -140,8 +140,19 @@ global route    before repair: setup -0.266 ns, TNS -3.4 ns; hold -0.064,
                 electrical violators. After repair (275 buffers for slew
                 and capacitance, 6 for setup, 85 for hold): setup
                 +0.080 ns, hold +0.169, +0.112 and +0.053 ns, 1 electrical
-                violator, no overflow
+                violator. With 592 diodes (30% ratio margin, 0 antenna
+                violations left): setup +0.084 ns, hold +0.171, +0.114 and
+                +0.055 ns; 0 slew, 1 capacitance and 144 fanout violators
+                (the diodes count as loads); no overflow; 75,787
+                instances; 1,474 s
+detail route    started at the end of this session on 12 threads; not
+                finished, no figure
 ==============  ===========================================================
+
+The global-route stage stopped twice with EST-0104 (inconsistent
+parasitics state): once at the estimate after the diodes, which passes
+when ``check_antennas`` runs before it, and once in a second repair after
+the diodes, which the stage no longer runs.
 
 On r1's global-route database the same wire model read -1.454 ns before
 repair; r2 reads -0.266 ns, after the clone stage's copies of the

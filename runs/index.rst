@@ -27,4 +27,6 @@ sc0-3  pre-07635af  global route    -0.964 to    n/a           n/a         99 to
 r2a    ebb5787      tree repair     -6.740       -5,335.1      +0.050      n/a       n/a    n/a          :doc:`closure-second`
 dpA    055d0c5      detail place    -1.130       -865.9        n/a         n/a       n/a    1.195        :doc:`closure-second`
 dpB    055d0c5      detail place    -1.538       -1,301.6      n/a         n/a       n/a    n/a          :doc:`closure-second`
+r2     ebb5787/     global route    +0.084       0.0           +0.055      0         n/a    n/a          :doc:`closure-second`
+       3102a59+
 =====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================
