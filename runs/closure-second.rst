@@ -145,8 +145,10 @@ global route    before repair: setup -0.266 ns, TNS -3.4 ns; hold -0.064,
                 +0.055 ns; 0 slew, 1 capacitance and 144 fanout violators
                 (the diodes count as loads); no overflow; 75,787
                 instances; 1,474 s
-detail route    started at the end of this session on 12 threads; not
-                finished, no figure
+detail route    started on 12 threads and stopped at 30% of its first pass
+                (4 min 13 s, 7,586 violations, against 31 min and 48,895
+                at the end of r1's first pass on 6 threads under load)
+                to leave the machine to the CI check; no routed figure
 ==============  ===========================================================
 
 The global-route stage stopped twice with EST-0104 (inconsistent
