@@ -146,9 +146,9 @@ global route    before repair: setup -0.266 ns, TNS -3.4 ns; hold -0.064,
                 (the diodes count as loads); no overflow; 75,787
                 instances; 1,474 s
 detail route    started on 12 threads and stopped at 30% of its first pass
-                (4 min 13 s, 7,586 violations, against 31 min and 48,895
-                at the end of r1's first pass on 6 threads under load)
-                to leave the machine to the CI check; no routed figure
+                (7,586 violations there, against 8,199 at the same point
+                of r1's first pass) to leave the machine to the CI check;
+                no routed figure
 ==============  ===========================================================
 
 The global-route stage stopped twice with EST-0104 (inconsistent
