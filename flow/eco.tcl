@@ -70,6 +70,25 @@ proc electrical_violations {file} {
   close $channel
   return $count
 }
+# Take the antenna diodes off their nets for the repair
+# The timer counts each diode as a load in the fanout check, while
+# sign-off counts logic loads only (r1: worst 8 of 8 on the pair search's
+# gain buffers, which the flow counted at up to 22). Repaired with the
+# diodes on, the 169 nets that carry them were split by sg13g2_buf_1
+# buffers sized without wire, which drove up to 0.5 pF once routed. The
+# diodes go back on the same nets after the repair, so their wires stay.
+set diodes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    lappend diodes [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "ECO: [llength $diodes] antenna diodes taken off their nets for the repair"
+
 set slack [worst_slack -corner slow -max]
 set tns [total_negative_slack -corner slow -max]
 set hold [tcl::mathfunc::min {*}[lmap corner [flow_corners] {worst_slack -corner $corner -min}]]
@@ -77,7 +96,7 @@ set hold_tns [total_negative_slack -corner fast -min]
 set electrical [electrical_violations $reports/eco_electrical_before.rpt]
 puts [format "ECO: before, setup WNS %.3f ns, TNS %.1f ns at slow; hold WNS %.3f ns over the corners, TNS %.3f ns at fast" \
   $slack $tns $hold $hold_tns]
-puts "ECO: before, $electrical slew, capacitance and fanout violations"
+puts "ECO: before, $electrical slew, capacitance and fanout violations, with the diodes off their nets"
 
 set fix_setup [expr {$slack < 0 && $slack >= -$::env(ECO_SETUP_MAX_MISS)}]
 set fix_hold [expr {$hold < 0}]
@@ -86,8 +105,27 @@ if {$slack < -$::env(ECO_SETUP_MAX_MISS)} {
   puts [format "ECO: setup left alone, WNS %.3f ns is beyond %.2f ns" $slack $::env(ECO_SETUP_MAX_MISS)]
 }
 
+# Put the diodes back on their nets
+proc reconnect_diodes {} {
+  global block diodes
+  set lost 0
+  foreach entry $diodes {
+    lassign $entry iterm name
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      incr lost
+      continue
+    }
+    $iterm connect $net
+  }
+  # A diode whose net the repair removed stays unconnected; the antenna
+  # rounds after the reroute check every net again.
+  puts "ECO: [expr {[llength $diodes] - $lost}] antenna diodes back on their nets, $lost left unconnected (their nets were removed)"
+}
+
 # Save the routed database unchanged when nothing is to be fixed
 if {!$fix_setup && !$fix_hold && !$fix_electrical} {
+  reconnect_diodes
   puts "ECO: nothing to fix"
   save_stage 8_eco
   exit
@@ -110,6 +148,8 @@ if {$fix_setup} {
 if {$fix_hold} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
 }
+
+reconnect_diodes
 
 # Legalize only the new and resized cells
 # Every other cell is locked, so that its wires stay valid.
