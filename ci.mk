@@ -7,8 +7,8 @@ CASES_CHECK := build/cases_check
 .PHONY: signoff signoff-own check-final
 
 # Run the README's test command
-ci: model-test cases-check bench-full xcheck scan-capture flow-ci ready-path early
-	@echo "ci: 8 passed, 0 failed"
+ci: model-test cases-check bench-full lost-latency xcheck scan-capture flow-ci ready-path early
+	@echo "ci: 9 passed, 0 failed"
 
 # Test the reference model
 model-test:
@@ -75,9 +75,8 @@ check-final:
 	CHECK_DB=$(FLOW_BUILD)/final.odb $(OPENROAD) $(CURDIR)/scripts/check_floorplan.tcl
 
 # Lost tags ahead of a 128-pair event at saturated pacing (design review,
-# row D). Each retirement takes two cycles, so the event behind the lost
-# tags misses the decision latency limit in the present RTL. The target is a
-# listed miss and stays out of ci until event control is fixed.
+# row D). The stale heads must retire while the event behind them arrives,
+# so that its record still leaves within the decision latency limit.
 LOST_LATENCY := build/lost_latency
 LOST_LATENCY_CASES := lost_run3 lost_run7
 LOST_LATENCY_MODELS = $(foreach m,$(SRAM_MACROS) RM_IHPSG13_1P_core_behavioral_bm_bist \

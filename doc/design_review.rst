@@ -7,7 +7,7 @@ plan and failed. The fixes are part of :doc:`plan` and :doc:`interface`. A
 second review covered the later changes to the ready rule, scan and pair
 selection (rows A to C). A third review covered the change that checks first words
 from registered header fields (commit ebb5787); its one fault, row D, is
-older than that change and open. Rows M-1 to M-4 are the mutants that survived the
+older than that change and is fixed in event control. Rows M-1 to M-4 are the mutants that survived the
 bench in the sign-off run of r1, with the test that now fails on each, or
 the reason why no port can show it. They change neither the design nor the
 mutant draw.
@@ -15,7 +15,8 @@ mutant draw.
 The test column names the bench run (``+test=NAME``), an own check, or the
 flow run that you run to check the fix. The status is ``passes`` when that
 test exists and passes at commit 825d7a0 (rows DR-7 and DR-8: in run r1 of
-the frozen RTL, ``runs/routed-first.rst``), and ``open`` when it does not
+the frozen RTL, ``runs/routed-first.rst``; row D: with the change to event
+control that fixes it), and ``open`` when it does not
 exist yet or has not passed.
 
 .. list-table::
@@ -211,11 +212,14 @@ exist yet or has not passed.
        two cycles, so the event starts at T+8 instead of T+2. Its record
        leaves at T+152, and at T+160 behind seven lost tags (commit 8580572).
      - serious
-     - Retire a stale head before the event completes (plan, Event control).
-       Not yet made in the RTL.
-     - ``make lost-latency`` (``lost_run3`` and ``lost_run7``, saturated);
-       outside ci until the fix
-     - open
+     - Retire a stale head before the event completes. A head older than
+       the heads of the other layers is retired as soon as it is closed and
+       every layer has a head, without waiting for the newer heads to close
+       (plan, Event control). In both cases the record now leaves at T+146,
+       as for the event alone.
+     - ``make lost-latency`` (``lost_run3`` and ``lost_run7``, saturated),
+       part of ``make ci``
+     - passes
    * - M-1
      - Mutants 15 and 99: the read enable of outer macro 0 forced on, or
        ``scan_mode`` forced low in it. In functional use the extra reads

@@ -99,22 +99,33 @@ including the first closing word (DR-5). The discarded words are accepted
 Event control
 -------------
 
-An event is complete when the head (the oldest open or closed event) of each
-of the three layer queues is closed. Event control then compares the three
-head tags.
+The head of a layer queue is its oldest open or closed event. Event control
+compares the three head tags once every queue has a head.
 
-* If the three tags are equal, the event starts: the seed generator issues
-  its seeds.
-* Otherwise the oldest tag is retired. Tag ``a`` is older than tag ``b`` when
-  ``(b - a) mod 64`` lies in 1 to 32. The oldest tag is the head tag that is
-  older than or equal to each of the other head tags; where two tags are
-  exactly 32 apart, each counts as older, and the first of inner, middle and
-  outer is taken. If no head tag is older than or equal to the others (three
-  tags spread round the circle), the inner head's tag is taken. Every
-  head with the oldest tag is removed from its queue, its slot is freed, and
-  one record is sent for it: tag, mismatch bit set, no flag, count 0,
-  curvature 0, and the overflow bits of the removed heads. Then the heads are
-  compared again.
+* If the three tags are equal, the event starts when it is complete, that is
+  when all three heads are closed. The seed generator then issues its seeds.
+* Otherwise the oldest tag is retired as soon as every head with that tag is
+  closed. The newer heads need not be closed, because each layer sends its
+  tags in order and a layer whose head is newer can never send the oldest tag.
+  Tag ``a`` is older than tag ``b`` when ``(b - a) mod 64`` lies in 1 to 32.
+  The oldest tag is the head tag that is older than or equal to each of the
+  other head tags; where two tags are exactly 32 apart, each counts as older,
+  and the first of inner, middle and outer is taken. If no head tag is older
+  than or equal to the others (three tags spread round the circle), the inner
+  head's tag is taken. Every head with the oldest tag is removed from its
+  queue, its slot is freed, and one record is sent for it: tag, mismatch bit
+  set, no flag, count 0, curvature 0, and the overflow bits of the removed
+  heads. Then the heads are compared again.
+
+No decision is taken while the generator issues, nor in the cycle after a
+retirement, so that the pair search frees the retired range table before the
+next event starts. A run of stale heads is therefore retired at one head every
+two cycles, while the words of the event behind it still arrive. With three or
+seven tags lost on the inner and middle layers ahead of a 128-pair event that
+closes last on those layers, the event's record leaves 146 cycles after its
+last closing word, as it does without the lost tags (``make lost-latency``,
+cases ``lost_run3`` and ``lost_run7``, saturated pacing). A retirement counts
+as pending for the ready rule in its own cycle.
 
 Records leave in the order in which events start or are retired.
 

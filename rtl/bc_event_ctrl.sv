@@ -56,13 +56,16 @@ module bc_event_ctrl
   logic [LAYERS-1:0][5:0] head_tag;
   logic [LAYERS-1:0]      head_hit_overflow;
   logic [LAYERS-1:0]      head_row_overflow;
+  logic [LAYERS-1:0]      head_present;
   logic [LAYERS-1:0]      head_closed;
+  logic [LAYERS-1:0]      head_oldest;
   logic [LAYERS-1:0]      closed_soon;
   logic [LAYERS-1:0]      remove;
   logic [LAYERS-1:0][7:0] accept_slots;
   logic [LAYERS-1:0][7:0] retire_slots;
   logic [7:0]             release_slots;
-  logic                   heads_complete;
+  logic                   heads_present;
+  logic                   oldest_closed;
   logic                   tags_equal;
   logic                   decide;
   logic                   start_now;
@@ -71,6 +74,12 @@ module bc_event_ctrl
   logic                   inner_oldest;
   logic                   middle_oldest;
   logic                   outer_oldest;
+  logic                   inner_taken;
+  logic                   middle_taken;
+  logic                   outer_taken;
+  logic                   inner_middle_equal;
+  logic                   inner_outer_equal;
+  logic                   middle_outer_equal;
   logic                   release_now;
 
   // queues, one per layer
@@ -120,18 +129,10 @@ module bc_event_ctrl
     assign head_tag[layer] = entry_tag[read_pointer[2:0]];
     assign head_hit_overflow[layer] = entry_hit_overflow[read_pointer[2:0]];
     assign head_row_overflow[layer] = entry_row_overflow[read_pointer[2:0]];
-    assign head_closed[layer] = (write_pointer != read_pointer) & entry_closed[read_pointer[2:0]];
+    assign head_present[layer] = write_pointer != read_pointer;
+    assign head_closed[layer] = head_present[layer] & entry_closed[read_pointer[2:0]];
     assign closed_soon[layer] = head_closed[layer] | port_close[layer];
   end
-
-  // decide on complete heads
-  // No decision follows a retirement at once, so that the search has freed
-  // the retired range table before the next event starts.
-  assign heads_complete = &head_closed;
-  assign tags_equal = (head_tag[INNER] == head_tag[MIDDLE]) & (head_tag[MIDDLE] == head_tag[OUTER]);
-  assign decide = heads_complete & ~issuing & ~retire_valid & ~(SPACED & decided_last);
-  assign start_now = decide & tags_equal;
-  assign retire_now = decide & ~tags_equal;
 
   // find the oldest head tag
   // With no oldest tag (tags spread round the circle) the inner tag is taken.
@@ -151,10 +152,37 @@ module bc_event_ctrl
     end
   end
 
+  // mark the heads that carry the oldest tag
+  // The marks are formed from the pairwise compares rather than from
+  // oldest_tag, so that the path into pending_next stays short.
+  assign inner_taken = inner_oldest | ~(middle_oldest | outer_oldest);
+  assign middle_taken = ~inner_taken & middle_oldest;
+  assign outer_taken = ~inner_taken & ~middle_oldest;
+  assign inner_middle_equal = head_tag[INNER] == head_tag[MIDDLE];
+  assign inner_outer_equal = head_tag[INNER] == head_tag[OUTER];
+  assign middle_outer_equal = head_tag[MIDDLE] == head_tag[OUTER];
+  assign head_oldest[INNER] = inner_taken | (middle_taken & inner_middle_equal) | (outer_taken & inner_outer_equal);
+  assign head_oldest[MIDDLE] = middle_taken | (inner_taken & inner_middle_equal) | (outer_taken & middle_outer_equal);
+  assign head_oldest[OUTER] = outer_taken | (inner_taken & inner_outer_equal) | (middle_taken & middle_outer_equal);
+
+  // decide when every layer has a head and the oldest heads are closed
+  // Each layer sends its tags in order, so a head older than the head of
+  // another layer can never be matched. It is retired as soon as it is
+  // closed, without waiting for the newer heads. With equal tags every
+  // head is oldest, so an event starts only when complete. No decision
+  // follows a retirement at once, so that the search has freed the retired
+  // range table before the next event starts.
+  assign heads_present = &head_present;
+  assign oldest_closed = &(head_closed | ~head_oldest);
+  assign tags_equal = inner_middle_equal & middle_outer_equal;
+  assign decide = heads_present & oldest_closed & ~issuing & ~retire_valid & ~(SPACED & decided_last);
+  assign start_now = decide & tags_equal;
+  assign retire_now = decide & ~tags_equal;
+
   // remove the started or retired heads
   always_comb begin
     for (int layer = 0; layer < LAYERS; layer++) begin
-      remove[layer] = start_now | (retire_now & (head_tag[layer] == oldest_tag));
+      remove[layer] = start_now | (retire_now & head_oldest[layer]);
     end
   end
 
@@ -165,8 +193,8 @@ module bc_event_ctrl
   // the event as pending from the second cycle after the transfer. In the
   // cycle between, the layer that completed the event has ready low after
   // its closing word, so no second event can complete then. A retirement
-  // keeps the event pending one more cycle, while the next heads are
-  // compared.
+  // counts as pending in its own cycle, also one made before the newer
+  // heads have closed, while the next heads are compared.
   assign pending_next = (&closed_soon) | (issuing & ~finish_now) | start_now | retire_now;
 
   // free slots after the last row read, and retired slots at once
