@@ -345,7 +345,8 @@ proc scan_enable_ports {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^sg13g2_buf} [[$driver getMaster] getName]]} {
+    # Buffers and the hold repair's delay cells pass the enable unchanged
+    if {$driver eq "" || ![regexp {^sg13g2_(buf|dlygate)} [[$driver getMaster] getName]]} {
       return [list {}]
     }
     set net [[$driver findITerm A] getNet]
