@@ -15,8 +15,9 @@ mutant draw.
 The test column names the bench run (``+test=NAME``), an own check, or the
 flow run that you run to check the fix. The status is ``passes`` when that
 test exists and passes at commit 825d7a0 (rows DR-7 and DR-8: in run r1 of
-the frozen RTL, ``runs/routed-first.rst``; row D: with the change to event
-control that fixes it), and ``open`` when it does not
+the frozen RTL, ``runs/routed-first.rst``; row DR-14: in run r2,
+``runs/signoff.rst``; row D: with the change to event control that fixes
+it, commit 5b338d9), and ``open`` when it does not
 exist yet or has not passed.
 
 .. list-table::
@@ -172,8 +173,11 @@ exist yet or has not passed.
      - sign-off timing at the slow corner. In run r1 the worst read path of
        the inner buffer, ``B_DOUT[0]`` to ``u_seed_gen/inner_hit_c[0]``,
        misses by 0.219 ns, and the middle buffer's keeps +0.648 ns
-       (``sta.tsv`` of r1's sign-off, func mode)
-     - open
+       (``sta.tsv`` of r1's sign-off, func mode). In run r2 the inner
+       buffer's worst, ``B_DOUT[7]`` to ``u_seed_gen/inner_hit_c[7]``, keeps
+       +0.045 ns and the middle buffer's +0.589 ns (r2's sign-off, func
+       mode, slow)
+     - passes
    * - A
      - Holding back only the closing word cannot give ``ready`` from a register
        and still accept one event every 136 cycles.

@@ -421,8 +421,8 @@ Metal1 to Metal5. The static IR drop limit is 3% of the supply.
 RTL freeze
 ----------
 
-The RTL was frozen at commit ``4d23da2``. One change has been made since,
-for closure: sign-off of run r1 found the worst setup path from the port
+The RTL was frozen at commit ``4d23da2``. Two changes have been made
+since. The first (commit ``ebb5787``) is for closure: sign-off of run r1 found the worst setup path from the port
 ``hit_middle_data[22]`` through the middle ingest, event control and the
 inner ingest into ``u_event_ctrl/slot_busy[6]`` (-1.390 ns), and other hit
 port paths into the pair search and the ready registers. The ingests now
@@ -430,7 +430,10 @@ check a first word from registered header fields, and event control sees
 closing words from the port registers (section Closing words and the ready
 rule); no hit port reaches another unit through logic. The bench passes
 with the same records, 134.61 cycles an event and 146 cycles of decision
-latency. The outline is computed from the synthesis of that RTL, with the
+latency. The second (commit ``5b338d9``) fixes review row D: event
+control retires a stale head before the event behind it completes (section
+Event control). Both are absorbed inside the fixed outline. The outline is
+computed from the synthesis of the frozen RTL, with the
 cells after scan replacement, at 52% starting utilization and 4:1
 (``flow/outline.tcl``, run ``p3``):
 

@@ -145,11 +145,54 @@ global route    before repair: setup -0.266 ns, TNS -3.4 ns; hold -0.064,
                 +0.055 ns; 0 slew, 1 capacitance and 144 fanout violators
                 (the diodes count as loads); no overflow; 75,787
                 instances; 1,474 s
-detail route    started on 12 threads and stopped at 30% of its first pass
-                (7,586 violations there, against 8,199 at the same point
-                of r1's first pass) to leave the machine to the CI check;
-                no routed figure
+detail route    a first start was stopped at 30% of its first pass (7,586
+                violations there, against 8,199 at the same point of r1's
+                first pass). Run again from the global-route database on
+                12 threads: 44,894 violations after the first pass, 20,623,
+                19,040, 645, then 0; 7,531,296 um of wire (Metal2 1.887 m,
+                Metal3 2.515 m, Metal4 1.631 m, Metal5 1.498 m). 87
+                antenna nets, 121 diodes, rerouted to 0 violations, 6
+                antenna nets left; 3,746 s
+ECO             extracted: setup -0.019 ns at slow (1 endpoint), hold
+                -0.333 ns over the corners (270 endpoints at fast), 2
+                capacitance violators with the diodes off their nets.
+                3 buffers for capacitance, 1 pin swap for setup, 178 hold
+                buffers: 181 cells, 180 nets rerouted (15,018 violations
+                after the first pass, then 0). Two antenna rounds: 48 nets
+                (68 diodes), 7 nets (12 diodes), 2 nets left. 3,234 s on 8
+                threads
+final           76,162 standard cells, 1,353,219 um2, 7 macros, 122,219
+                fill cells. The flow's own extraction: setup +0.022 ns,
+                hold +0.161 ns at slow in the func mode
 ==============  ===========================================================
+
+Routed ECO
+----------
+
+The routed ECO ran twice on the same detail-route database.
+
+The first (``flow/eco.tcl`` of commit e3c8ed5) counted 171 electrical
+violators, 169 of them fanout: each was a net of eight logic loads with
+antenna diodes added by global routing (``u_pair_search/gain3344``: 8
+logic loads and 14 diodes). Sign-off counts logic loads only; in r1 its
+worst fanout was 8 of 8 on the same kind of gain buffer. ``repair_design``
+split those nets with 221 ``sg13g2_buf_1`` buffers sized for no wire. With
+178 hold buffers it added 399 cells and rerouted 349 nets. Once routed the
+new buffers drove up to 0.50 pF at slews of 2 to 3 ns: the flow's
+extraction read setup -4.557 ns, TNS -3,016.9 ns, and 442 electrical
+violators at slow. The run was stopped at the views.
+
+The ECO now takes the 713 antenna diodes off their nets while it repairs
+and puts them back on the same nets after it (commit e70efe2), so their
+wires stay. The second run found 2 capacitance violators, a macro output
+(``u_outer_bank/u_macro_1/u_macro/B_DOUT[9]``, 0.09 pF against 0.06 pF)
+and one pair-search gate, and added 181 cells.
+
+The hold misses of the routed database lie on the inputs of outer macros
+0 and 1 (``A_BM``, ``A_ADDR``, ``A_DIN``): at slow the launching
+register's clock arrives at 2.28 ns and the macro's at 3.16 ns, against a
+macro hold time of 0.89 ns. Global routing had them at +0.053 ns (fast)
+and better with its estimate of the clock wires.
 
 The global-route stage stopped twice with EST-0104 (inconsistent
 parasitics state): once at the estimate after the diodes, which passes
@@ -159,3 +202,41 @@ the diodes, which the stage no longer runs.
 On r1's global-route database the same wire model read -1.454 ns before
 repair; r2 reads -0.266 ns, after the clone stage's copies of the
 pair-search keys and the registered first-word check.
+
+Sign-off of r2, by class
+------------------------
+
+``signoff run signoff/blackcap_rms.toml --record`` on r2's final layout
+(``runs/signoff.rst``). Each class of r1's sign-off against r2:
+
+==============  ==============================  ==============================  =========================================
+class           r1 (sign-off)                   r2 (sign-off)                   cause fixed
+==============  ==============================  ==============================  =========================================
+slack           setup -1.390 ns (1,813          setup +0.022 ns, hold           wire model fitted to extraction; repair
+                endpoints), hold -0.239 ns,     +0.044 ns over every corner     at global route on three corners; clone
+                recovery -0.218 ns (shift)      and mode; 39 of 39 items        copies for the pair-search keys; the
+                                                                                registered first-word check (ebb5787);
+                                                                                the routed ECO with diodes off their nets
+electrical      71 slew and 97 capacitance      19 of 19 items                  repair at global route with 10% margins;
+                pins at slow                                                    the ECO's 3 buffers for capacitance
+antenna         10 nets, 206 to 256             2 nets, 210.08 and 271.84       diodes at global route with a 30% margin
+                                                                                and 5 iterations, one round in detailed
+                                                                                routing, two in the ECO. Open: a scan
+                                                                                link from engine 2 to engine 0 and a
+                                                                                register copy's scan input
+clocks          638.18 ps on 21 pins (typ)      152.39 ps on 2 pins (typ)       branch buffers moved to their loads.
+                                                                                Open: one leaf of the outer ingest's
+                                                                                gated clock drives two groups of
+                                                                                registers 260 um apart
+==============  ==============================  ==============================  =========================================
+
+The two open classes are left for the next run, which also takes the RTL
+of commit 5b338d9 (review row D). The leaf that breaks the clock slew
+limit, ``clknet_4_4_0_u_ingest_outer/gated_clk``, is an sg13g2_buf_16 at
+(411.8, 529.2) um driving ``u_ingest_outer/wr_data[3]`` and ``[4]`` near
+(290, 722) um and three copies of ``port_word[9]`` near (488, 495) um: the
+clone stage placed the copies at their loads, away from the other
+registers of the gated clock, and the tree builder gave both groups one
+leaf. The worse antenna net is a scan link between engines; the chains are
+stitched by location but not kept inside one region (item 5 of the
+closure plan).

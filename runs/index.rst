@@ -4,8 +4,10 @@ Runs
 One row for each flow run that decided something. Setup figures are at
 slow_1p08V_125C with 5% derates and 0.26 ns uncertainty, with ideal clocks
 before the tree; hold is at fast_1p32V_m40C. Area is the placed
-standard-cell area. The row of r1 gives sign-off's figures on the extracted
-final layout: its worst hold miss is at the slow corner.
+standard-cell area. The rows of r1 and of r2 at sign-off give sign-off's
+figures on the extracted final layout (hold over every corner and mode; r1's
+worst hold miss is at the slow corner). Row r2e1 is the first routed ECO of
+r2, measured by the flow's own extraction and not signed off.
 
 =====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================
 run    commit       stage reached   WNS (ns)     TNS (ns)      hold (ns)   overflow  DRC    area (mm2)   record
@@ -18,7 +20,7 @@ p3     4d23da2      detail place    +0.040       0.000         -0.195      n/a  
 c1     4d23da2      tree repair     -0.135       -0.9          +0.050      n/a       n/a    n/a          :doc:`cts-first`
 g1     3104a95      global route    -1.321       n/a           -0.464      3,720     n/a    n/a          :doc:`route-first`
 g2     pre-9be7761  global route    -0.612       -10.4         -0.224      0         n/a    n/a          :doc:`route-first`
-r1     a26a7f6      routed, no ECO  -1.390       -753.8        -0.238      0         0      1.311        :doc:`routed-first`
+r1     a26a7f6      routed, no ECO  -1.390       -753.8        -0.238      0         0      1.311        :doc:`routed-first`, :doc:`signoff-r1`
 corr   35a1814      global route    -1.454 est.  -641.8        n/a         0         n/a    n/a          :doc:`correlation-r1`
 grtr   pre-07635af  global route    +0.081       0.0           -0.023      0         n/a    n/a          :doc:`closure-second`
 grta   pre-07635af  global route    n/a          n/a           n/a         GRT-0116  n/a    n/a          :doc:`closure-second`
@@ -28,5 +30,9 @@ r2a    ebb5787      tree repair     -6.740       -5,335.1      +0.050      n/a  
 dpA    055d0c5      detail place    -1.130       -865.9        n/a         n/a       n/a    1.195        :doc:`closure-second`
 dpB    055d0c5      detail place    -1.538       -1,301.6      n/a         n/a       n/a    n/a          :doc:`closure-second`
 r2     ebb5787/     global route    +0.084       0.0           +0.055      0         n/a    n/a          :doc:`closure-second`
-       3102a59+
+       81006d3
+r2e1   ebb5787/     ECO, flow's     -4.557       -3,016.9      +0.175      0         n/a    n/a          :doc:`closure-second`
+       e3c8ed5      extraction
+r2     ebb5787/     routed, ECO,    +0.022       0.0           +0.044      0         0 8/9  1.353        :doc:`signoff`
+       e70efe2      sign-off
 =====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================

@@ -86,4 +86,4 @@ the next step.
 Sign-off
 --------
 
-See ``runs/signoff.rst`` for the excerpts of the whole run.
+See ``runs/signoff-r1.rst`` for the excerpts of the whole run.
