@@ -9,12 +9,14 @@ west edge. The die is a strip of |die_w| x |die_h| um with the core inset by
 |core_margin| um. The block has one supply, VDD and VSS, at 1.20 V nominal.
 
 Every figure in this guide comes from run |run| (RTL |rtl_commit|, flow
-|flow_commit|, routed without the ECO). Each is defined once at the end of
+|flow_commit|, routed with the ECO). Each is defined once at the end of
 this document's source, with the file it was read from, so that a later run
 replaces the values in one place. The block is not signed off in run
-|run|: sign-off ends in SIGNOFF OPEN, with a worst setup slack of
-|setup_wns| ns at the slow corner and a worst hold slack of |hold_wns| ns. The timing models of run
-|run| carry these misses.
+|run|. Sign-off passes setup, hold, slew, capacitance and fanout, with a
+worst setup slack of |setup_wns| ns at the slow corner and a worst hold
+slack of |hold_wns| ns. Two checks are open: 2 nets break an antenna rule,
+and 2 clock pins have a slew of 152.39 ps at the typical corner, against a
+limit of 150 ps.
 
 Outline and layers
 ------------------
@@ -117,8 +119,8 @@ fast_1p32V_m40C  |trig_fast|                                    |ring_fast|
 
 The shift mode has the same figures. The spread inside the block is part of
 the block's own timing and of its models. Registers on port paths lie within
-|port_skew| ns of the mean at every corner; the sign-off limit is 0.30 ns,
-and this is one of the open items of run |run|. The mean moves by
+|port_skew| ns of the mean at every corner; the sign-off limit is 0.50 ns in
+the func mode, and run |run| meets it. The mean moves by
 |trig_corner_shift| ns between the slow and the fast corner, so a tree that
 you balance at one corner leaves that difference, less the same shift of
 your own registers, as skew against the port budgets at the other.
@@ -241,7 +243,7 @@ Hand-off views
 
 ``make gds`` runs the flow to the GDS, the ECO included, and writes the
 views and the engine stage report. ``make gds-routed`` does the same
-without the ECO, as in run |run|. ``make do-views`` writes the views again
+without the ECO. Run |run| was made with the ECO. ``make do-views`` writes the views again
 from the final database that is there.
 
 =================================  =====================================================
@@ -271,14 +273,14 @@ which the sign-off tool installs.
    replace the value.
 
 .. Run: runs/index.rst and README.rst.
-.. |run| replace:: r1
-.. |rtl_commit| replace:: 4d23da2
-.. |flow_commit| replace:: a26a7f6
+.. |run| replace:: r2
+.. |rtl_commit| replace:: ebb5787
+.. |flow_commit| replace:: e70efe2
 
 .. Sign-off timing: build/signoff/report.json, figures setup_slack_ns and
    hold_slack_ns, as in README.rst.
-.. |setup_wns| replace:: -1.390
-.. |hold_wns| replace:: -0.239
+.. |setup_wns| replace:: +0.022
+.. |hold_wns| replace:: +0.044
 
 .. Outline and pins: build/flow/final.odb, die and core boxes and the boxes
    of each port's pins (getBTerms, getBPins, getBoxes), grouped by bus.
@@ -307,19 +309,19 @@ which the sign-off tool installs.
 .. Power: build/signoff/report.json, figures power_mw, clock_power_mw,
    sequential_power_mw, combinational_power_mw, macro_power_mw and
    leakage_power_mw; the current is power_mw / 1.20 V.
-.. |power_mw| replace:: 76.55
-.. |current_ma| replace:: 63.8
-.. |power_clock| replace:: 36.05
-.. |power_seq| replace:: 32.72
-.. |power_comb| replace:: 4.90
-.. |power_macro| replace:: 2.88
+.. |power_mw| replace:: 81.38
+.. |current_ma| replace:: 67.8
+.. |power_clock| replace:: 40.33
+.. |power_seq| replace:: 33.85
+.. |power_comb| replace:: 4.35
+.. |power_macro| replace:: 2.85
 .. |power_leak| replace:: 0.02
 
 .. IR drop: build/signoff/ir/VDD.log and VSS.log, "Worstcase IR drop".
-.. |ir_vdd_mv| replace:: 1.11
-.. |ir_vdd_pct| replace:: 0.092%
-.. |ir_vss_mv| replace:: 1.04
-.. |ir_vss_pct| replace:: 0.087%
+.. |ir_vdd_mv| replace:: 0.89
+.. |ir_vdd_pct| replace:: 0.074%
+.. |ir_vss_mv| replace:: 0.94
+.. |ir_vss_pct| replace:: 0.078%
 
 .. Drop along the straps, by hand: TopMetal2 sheet resistance from
    build/signoff/ir/VDD.tcl (::so::ohms); R = sheet x die width / strap
@@ -328,37 +330,38 @@ which the sign-off tool installs.
 .. |tm2_ohms_sq| replace:: 0.0145
 .. |strap_ohms| replace:: 23.7
 .. |rail_ohms| replace:: 1.32
-.. |ir_both_ends_mv| replace:: 10.5
-.. |ir_both_ends_pct| replace:: 0.87%
-.. |ir_one_end_mv| replace:: 42
-.. |ir_one_end_pct| replace:: 3.5%
+.. |ir_both_ends_mv| replace:: 11.2
+.. |ir_both_ends_pct| replace:: 0.93%
+.. |ir_one_end_mv| replace:: 45
+.. |ir_one_end_pct| replace:: 3.7%
 
 .. Clock pin capacitance: build/flow/views/blackcap_rms_slow.lib, pin
    capacitance of trig_clk and ring_clk.
-.. |cap_trig_clk| replace:: 0.187
-.. |cap_ring_clk| replace:: 0.202
+.. |cap_trig_clk| replace:: 0.214
+.. |cap_ring_clk| replace:: 0.251
 
 .. Insertion delay: build/signoff/timing/func/CORNER/sta.tsv, rows "sink"
    (one latency for each register); the mean is report.json figure
    clock_arrival_CLOCK_func_CORNER_ns. Port registers: figure port_skew_ns.
    The corner shift is the slow mean less the fast mean of trig_clk.
-.. |trig_slow| replace:: 2.658 / 3.207 / 3.621, 0.962
-.. |trig_typ| replace:: 1.769 / 2.055 / 2.414, 0.645
-.. |trig_fast| replace:: 1.247 / 1.416 / 1.728, 0.481
-.. |ring_slow| replace:: 1.241 / 1.402 / 1.814, 0.574
-.. |ring_typ| replace:: 0.788 / 0.896 / 1.168, 0.381
-.. |ring_fast| replace:: 0.539 / 0.619 / 0.807, 0.268
-.. |port_skew| replace:: 0.413
-.. |trig_corner_shift| replace:: 1.79
+.. |trig_slow| replace:: 2.401 / 2.726 / 3.262, 0.861
+.. |trig_typ| replace:: 1.549 / 1.746 / 2.187, 0.638
+.. |trig_fast| replace:: 1.060 / 1.199 / 1.549, 0.488
+.. |ring_slow| replace:: 1.430 / 1.464 / 2.068, 0.638
+.. |ring_typ| replace:: 0.907 / 0.933 / 1.357, 0.450
+.. |ring_fast| replace:: 0.618 / 0.637 / 0.946, 0.329
+.. |port_skew| replace:: 0.447
+.. |trig_corner_shift| replace:: 1.53
 
 .. Model arcs: build/flow/views/blackcap_rms_CORNER.lib, min_clock_tree_path
    (least of rise and fall) to max_clock_tree_path (largest of rise and fall).
-.. |lib_trig_slow| replace:: 2.170 to 3.566
-.. |lib_trig_fast| replace:: 1.074 to 1.630
-.. |lib_ring_slow| replace:: 0.938 to 1.539
-.. |lib_ring_fast| replace:: 0.459 to 0.746
+.. |lib_trig_slow| replace:: 1.914 to 2.951
+.. |lib_trig_fast| replace:: 0.891 to 1.364
+.. |lib_ring_slow| replace:: 1.088 to 1.749
+.. |lib_ring_fast| replace:: 0.528 to 0.873
 
-.. Scan chains: build/flow/reports/scan_chains.txt, "chain" lines.
-.. |chain_0| replace:: 1,071
-.. |chain_1_7| replace:: 1,072
+.. Scan chains: build/flow/reports/scan_chains.txt, "chain" lines:
+   chain_0 is chain 0, chain_1_7 each of chains 1 to 7, chain_8 chain 8.
+.. |chain_0| replace:: 1,074
+.. |chain_1_7| replace:: 1,075
 .. |chain_8| replace:: 240

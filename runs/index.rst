@@ -33,6 +33,6 @@ r2     ebb5787/     global route    +0.084       0.0           +0.055      0    
        81006d3
 r2e1   ebb5787/     ECO, flow's     -4.557       -3,016.9      +0.175      0         n/a    n/a          :doc:`closure-second`
        e3c8ed5      extraction
-r2     ebb5787/     routed, ECO,    +0.022       0.0           +0.044      0         0 8/9  1.353        :doc:`signoff`
+r2     ebb5787/     routed, ECO,    +0.022       0.0           +0.044      0         0      1.353        :doc:`signoff`
        e70efe2      sign-off
 =====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================

@@ -5,11 +5,11 @@ Sign-off of run r2
 checkout of commit e70efe2 on the final layout of run r2: the RTL of commit
 ebb5787 through the flow of commits e3c8ed5 (to the repair after the tree),
 81006d3 (global route) and e70efe2 (the routed ECO)
-(``runs/closure-second.rst``). The run started at 18:55 and, at the time
-this record was written, had finished every check except the kit's DRC
-deck, which was still running after 6,000 s (``extra0.drc``, one of nine decks; the other eight found no marker).
+(``runs/closure-second.rst``). It took 114 minutes, most of it in the kit's
+DRC deck (6,799 s), while other jobs shared the machine. The figures are
+in ``runs/signoff.csv``.
 
-Checks finished, as printed (the open items' reasons omitted)::
+Verdict and checks, as printed (the open items' reasons and notes omitted)::
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
@@ -40,6 +40,13 @@ Checks finished, as printed (the open items' reasons omitted)::
     PASS  ir           2 of 2 items passed, 1187 s
     PASS  rtl          6 of 6 items passed, 1291 s
     PASS  lvs          12 of 12 items passed, 1908 s
+    PASS  drc          3 of 3 items passed, 6799 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        3 of 3 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    figures: bench_engines=8 bench_decision_latency=146 bench_cycles=7374 bench_event_interval=134.61 synth_cells=65629 die_area_um2=3.2904e+06 core_area_um2=3.1867e+06 cell_area_um2=1.3532e+06 wire_length_um=7.5395e+06 power_mw=81.384 period_ns=8.7 setup_slack_ns=0.022343 hold_slack_ns=0.044187 timed_endpoints=41367 exceptions=12 excepted_endpoints=4176 max_delays_ns=8.7 engine_cycles_per_event=1076.9
+    SIGNOFF FAIL blackcap_rms (not signed off): 25 passed; failed: slack, electrical; open: antenna, clocks; not applicable: frozen, rebuilt, levels, faults, record
 
 The items of slack and electrical all passed. The two checks report FAIL
 only because ``signoff/pending`` still held r1's rows for them ("nothing
