@@ -139,6 +139,190 @@ foreach entry [lsort -integer -index 1 $branches] {
 puts [format "Tree: %d of %d branching buffers moved to their loads, at most %.0f um" \
   $moved [llength $branches] $moved_distance]
 
+# Split the clock nets whose loads lie far apart
+# A leaf on a gated clock with few registers is one cluster, however far
+# its registers lie: in run r2 one sg13g2_buf_16 of the outer ingest's
+# gated clock drove two port registers at (290, 722) and three register
+# copies near (488, 495), 425 um of half perimeter, and two clock pins saw
+# 152.39 ps at the typical corner against the limit of 150 ps. The builder
+# also hangs registers on branch nets: in r3, engine 0's gated clock had a
+# branch buffer driving three leaf buffers and three registers from 838 to
+# 2,169 um, and its registers saw 380 ps at slow. Each clock buffer net
+# that drives a register, a clock gate or a leaf buffer's register group
+# and spans more than CTS_LEAF_SPAN um of half perimeter is cut at the
+# widest gap along its longer side. The tree's upper nets, which drive only
+# buffers and span the strip by design, and the macro tree stay. The
+# builder's dummy loads (clkload*) stay with the original buffer and do not
+# count in the span. The original buffer keeps the group nearer to it, and
+# a copy of the buffer drives the other group from the same input net, so
+# both groups keep the same number of buffer levels. Where the input net
+# already carries CTS_CLUSTER_SIZE loads, the copy is put in series
+# instead, so that no clock buffer drives more than the Liberty fanout
+# limit. Each buffer then moves to the middle of its group.
+proc place_at_loads {inst loads} {
+  global macro_boxes core
+  set x 0.0
+  set y 0.0
+  foreach load $loads {
+    lassign [center $load] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  set x [expr {round($x / [llength $loads])}]
+  set y [expr {round($y / [llength $loads])}]
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set exits [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -integer -index 0 $exits] 0] -> x y
+  }
+  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+  set master [$inst getMaster]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+proc leaf_span {loads} {
+  global dbu
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lassign [center $load] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [list [expr {double($dx + $dy) / $dbu}] [expr {$dx >= $dy ? 0 : 1}]]
+}
+proc signal_iterm {inst output} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {$output && [$iterm isOutputSignal]} {
+      return $iterm
+    }
+    if {!$output && [$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+set span_limit $::env(CTS_LEAF_SPAN)
+set work {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set loads [clock_buffer_loads $inst]
+  if {[llength $loads] < 2} continue
+  set candidate 0
+  foreach load $loads {
+    if {[[$load getMaster] isBlock]} {
+      set candidate 0
+      break
+    }
+    if {![string match clkbuf_* [$load getName]] && ![string match clkload* [$load getName]]} {
+      set candidate 1
+    }
+  }
+  if {$candidate} {
+    lappend work $inst
+  }
+}
+set splits 0
+set series 0
+set widest 0.0
+while {[llength $work] > 0} {
+  set inst [lindex $work 0]
+  set work [lrange $work 1 end]
+  set out_iterm [signal_iterm $inst 1]
+  set out_net [$out_iterm getNet]
+  set sinks {}
+  foreach iterm [$out_net getITerms] {
+    if {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] < 2} continue
+  set loads {}
+  foreach iterm $sinks {
+    lappend loads [$iterm getInst]
+  }
+  lassign [leaf_span $loads] span axis
+  if {$span <= $span_limit} continue
+  set widest [expr {max($widest, $span)}]
+  # Cut at the widest gap along the longer side
+  set ordered {}
+  foreach iterm $sinks {
+    lappend ordered [list $iterm [lindex [center [$iterm getInst]] $axis]]
+  }
+  set ordered [lsort -integer -index 1 $ordered]
+  set cut 1
+  set gap -1
+  for {set i 1} {$i < [llength $ordered]} {incr i} {
+    set step [expr {[lindex $ordered $i 1] - [lindex $ordered [expr {$i - 1}] 1]}]
+    if {$step > $gap} {
+      set gap $step
+      set cut $i
+    }
+  }
+  set first {}
+  set second {}
+  foreach entry [lrange $ordered 0 [expr {$cut - 1}]] {
+    lappend first [lindex $entry 0]
+  }
+  foreach entry [lrange $ordered $cut end] {
+    lappend second [lindex $entry 0]
+  }
+  # The buffer keeps the group nearer to it
+  set own_coordinate [lindex [center $inst] $axis]
+  set first_far [expr {abs([lindex $ordered 0 1] - $own_coordinate)}]
+  set second_far [expr {abs([lindex $ordered end 1] - $own_coordinate)}]
+  if {$first_far > $second_far} {
+    lassign [list $second $first] first second
+  }
+  set in_iterm [signal_iterm $inst 0]
+  set in_net [$in_iterm getNet]
+  set in_loads 0
+  foreach iterm [$in_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr in_loads
+    }
+  }
+  set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_leaf_split_$splits]
+  set copy_net [odb::dbNet_create $block clknet_leaf_split_$splits]
+  $copy_net setSigType CLOCK
+  [signal_iterm $copy 1] connect $copy_net
+  foreach iterm $second {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  # In series the original net keeps the copy as a load, so only the
+  # copy's own net is looked at again
+  set again [list $inst $copy]
+  if {$in_loads < $::env(CTS_CLUSTER_SIZE)} {
+    [signal_iterm $copy 0] connect $in_net
+  } else {
+    [signal_iterm $copy 0] connect $out_net
+    set again [list $copy]
+    incr series
+  }
+  set first_loads {}
+  foreach iterm $first {
+    lappend first_loads [$iterm getInst]
+  }
+  set second_loads {}
+  foreach iterm $second {
+    lappend second_loads [$iterm getInst]
+  }
+  place_at_loads $inst $first_loads
+  place_at_loads $copy $second_loads
+  lappend work {*}$again
+  incr splits
+}
+global_connect
+puts [format "Tree: %d clock nets split (%d in series), widest %.0f um half perimeter, limit %.0f um" \
+  $splits $series $widest $span_limit]
+
 # Legalize the tree buffers
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

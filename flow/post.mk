@@ -5,8 +5,8 @@
 
 # Threads: fixed, so that routing repeats from run to run
 POST_THREADS ?= 8
-# Detailed routing runs on 12 threads: one run uses most of the machine
-DRT_THREADS ?= 12
+# Detailed routing and the routed ECO run on 14 of the machine's 15 cores
+DRT_THREADS ?= 14
 
 # Corners after placement: sign-off checks hold and clock slew at typical too
 FLOW_CORNERS := slow typ fast
@@ -32,6 +32,8 @@ export CTS_CLUSTER_DIAMETER ?= 60
 export CTS_BUF_DISTANCE ?= 200
 export CTS_BUFFER_OFFSET ?= 50
 export CTS_MAX_CLOCK_SLEW ?= 0.150
+# A leaf whose registers span more than this half perimeter (um) is split
+export CTS_LEAF_SPAN ?= 150
 
 # Repair after the tree
 export HOLD_SLACK_MARGIN ?= 0.05
@@ -50,7 +52,7 @@ export GRT_ANTENNA_ITERATIONS ?= 5
 export GRT_ANTENNA_MARGIN ?= 30
 export DRT_END_ITERATION ?= 64
 export DRT_ANTENNA_ROUNDS ?= 1
-export ECO_ANTENNA_ROUNDS ?= 2
+export ECO_ANTENNA_ROUNDS ?= 4
 
 # ECO, extraction and fill
 export RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -87,7 +89,7 @@ endef
 define cts_stage
 @$(STAGE) cts $(FLOW_BUILD)/6_1_cts.odb \
   "$(FLOW_BUILD)/5_3_clone.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/corners.tcl $(POST_COMMON)" \
-  "$(call settings,CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFER_OFFSET CTS_MAX_CLOCK_SLEW MACRO_HALO) $(POST_THREAD_SETTING)" \
+  "$(call settings,CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFER_OFFSET CTS_LEAF_SPAN CTS_MAX_CLOCK_SLEW MACRO_HALO) $(POST_THREAD_SETTING)" \
   $(POST_OPENROAD) $(FLOW_DIR)/cts.tcl
 @$(STAGE) cts_repair $(FLOW_BUILD)/6_2_cts_repair.odb \
   "$(FLOW_BUILD)/6_1_cts.odb $(FLOW_DIR)/cts_repair.tcl $(POST_COMMON)" \
@@ -115,8 +117,8 @@ define eco_stage
   env ECO_STEP=extract $(POST_OPENROAD) $(FLOW_DIR)/eco.tcl
 @$(STAGE) eco $(FLOW_BUILD)/8_eco.odb \
   "$(FLOW_BUILD)/7_2_detail_route.odb $(FLOW_BUILD)/eco/slow.spef $(FLOW_BUILD)/eco/typ.spef $(FLOW_BUILD)/eco/fast.spef $(FLOW_DIR)/eco.tcl $(POST_COMMON)" \
-  "$(call settings,ECO_SETUP_MAX_MISS ECO_HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_MAX_PASSES DRT_END_ITERATION ECO_ANTENNA_ROUNDS GRT_ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER) $(POST_THREAD_SETTING)" \
-  env ECO_STEP=repair $(POST_OPENROAD) $(FLOW_DIR)/eco.tcl
+  "$(call settings,ECO_SETUP_MAX_MISS ECO_HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_MAX_PASSES DRT_END_ITERATION ECO_ANTENNA_ROUNDS GRT_ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER) DRT_THREADS=$(DRT_THREADS)" \
+  env ECO_STEP=repair $(DRT_OPENROAD) $(FLOW_DIR)/eco.tcl
 endef
 
 # Fill, write the final database and DEF, and stream the GDS with KLayout
