@@ -382,7 +382,11 @@ Scan
 
 Full scan: eight chains on ``trig_clk`` (``scan_in[7:0]``, ``scan_out[7:0]``)
 and one on ``ring_clk`` (``scan_in[8]``, ``scan_out[8]``), stitched by location.
-No chain crosses a clock domain or ends on a synchronizer's first stage.
+The ``trig_clk`` flip-flops are cut into eight strips of equal count by x.
+Each chain runs east through the north half of its strip and back west
+through the south half, up and down columns whose width balances the step
+across a column against the step along it, so that each link joins near
+neighbours (``flow/stitch.tcl``). No chain crosses a clock domain or ends on a synchronizer's first stage.
 ``scan_mode`` is held high for the whole scan test (load, capture, unload).
 It makes each ``bc_reset_sync`` pass its reset port straight through, so the
 tester controls the resets in capture too, and it keeps every macro disabled.
@@ -485,18 +489,21 @@ cts             a tree for each clock from its west-edge pin: leaves of at
                 most 8 sinks (the Liberty fanout limit), buffers every 200 um
                 along the strip, macro clock pins clustered with the
                 registers; branch buffers moved to the centre of their loads
-                outside macros; clock-pin slew reported at slow, typical
-                and fast
+                outside macros; each clock net that drives registers and
+                spans more than 150 um of half perimeter cut at its widest
+                gap, a copy of its buffer driving the far group at the same
+                level; clock-pin slew reported at slow, typical and fast
 repair          SDC read again with the tree built; slew, setup and hold
                 repaired at slow, typical and fast
 global route    Metal2 to Metal5, no overflow allowed; slew, capacitance
                 (10% margins), setup (0.10 ns margin) and hold repaired on
                 the global-route parasitics at slow, typical and fast;
                 diodes at a 30% ratio margin
-detail route    Metal2 to Metal5 on 12 threads; one round of diodes
+detail route    Metal2 to Metal5 on 14 threads; one round of diodes
 eco             extraction, then slew, setup and hold repair on the
                 extracted parasitics; only new and resized cells move, and
-                only their nets are routed again; two rounds of diodes
+                only their nets are routed again, on 14 threads; up to
+                four rounds of diodes
 finish          fill cells (no decap), the final database, DEF and GDS
 views           abstract LEF, netlist, SDC, and SPEF and Liberty for the slow
                 and the fast corner, each corner in a session of its own
@@ -504,7 +511,8 @@ stages          the worst path into each engine stage, at the slow corner
 ==============  ===============================================================
 
 The tree builder places the trees itself; the project sets its root, leaf
-size and buffer distance but draws no trunk of its own.
+size and buffer distance, moves branch buffers and splits wide clock nets
+after it, but draws no trunk of its own.
 
 ``make gds-routed`` runs the finish, the views and the stage report from
 the detailed-route database, with the ECO left out.

@@ -1,0 +1,118 @@
+Closure, third pass: run r3
+===========================
+
+Run r3 takes the RTL of commit 5b338d9 (review row D) through the whole
+flow with ``make signoff`` in an empty build folder. Three flow changes go
+in ahead of it, each from a cause read in r2 or in a first start of r3:
+the scan stitch order, the split of wide clock nets, and the routed ECO's
+antenna rounds and threads. Setup is at slow_1p08V_125C with 5% derates and
+0.26 ns uncertainty; hold at the corner named.
+
+The command was started three times in the same build folder. The first
+start was stopped in the clone stage, after the scan links had been
+measured; the second after the tree stage, once its clock-pin slew had
+been read; the third ran on. A stage runs again only when the content of
+its inputs changes, so the third start reused synthesis, the floorplan,
+the pins, scan insertion and the power grid of the first, and the
+placement and clone stages of the second.
+
+Scan stitch order
+-----------------
+
+``flow/stitch.tcl`` sorted each half of a strip by x alone, so that
+consecutive flip-flops could lie a half height (about 450 um) apart. On the
+global placement of the first start:
+
+==============================  ==============  ====================
+scan links (8,830)              x order         columns (same cells)
+==============================  ==============  ====================
+total length                    0.95 m          0.18 m
+links over 100 um               3,776           50
+longest                         559 um          271 um
+==============================  ==============  ====================
+
+The total is an eighth of r2's routed wire (7.53 m), and the incremental
+placement after the stitch pulls the flip-flops along these nets. Each half
+is now cut into an even number of columns of width w = sqrt(3 A / n), for n
+flip-flops on area A, and the chain runs up and down them (commit 8c4c27c).
+After the incremental and detailed placement of r3 the links total 0.33 m,
+435 of them over 100 um. Chain lengths stay 1,074, 7 x 1,075 and 240.
+
+Wide clock nets
+---------------
+
+The clock-pin slew that sign-off failed in r2 (152.39 ps on 2 pins at the
+typical corner) came from one leaf of the outer ingest's gated clock, an
+``sg13g2_buf_16`` whose registers lay 425 um of half perimeter apart. The
+tree stage now cuts each clock net that drives registers or clock gates and
+spans more than 150 um at its widest gap, and a copy of the buffer drives
+the far group from the same input net (commit 05f0836).
+
+The second start split only leaves (nets that drive registers alone): 92
+leaves, the widest 1,324 um. It left a branch net of engine 0's gated clock
+that drove three leaf buffers and three registers from x = 838 to 2,169 um,
+and those registers saw 380 ps at slow and 330 ps at typical. The third
+start splits every net that drives a register, with the builder's dummy
+loads left out of the span:
+
+=====================================  ==================  ==================
+at the tree stage                      leaves only         registers anywhere
+=====================================  ==================  ==================
+nets split (in series)                 92 (2)              111 (5)
+clock pins over 150 ps, slow           14 (worst 380 ps)   11 (270 ps)
+clock pins over 150 ps, typical        11 (worst 330 ps)   8 (210 ps)
+clock pins over 150 ps, fast           not read            6 (180 ps)
+``trig_clk`` latency at slow           3.231 to 4.505 ns   3.253 to 4.684 ns
+setup after the tree's repair          -0.546 ns           -0.720 ns
+=====================================  ==================  ==================
+
+All pins left over 150 ps at the placement estimate are macro clock pins
+(middle buffer, outer macros 0 to 2, inner buffer), as in r2, where
+sign-off passed them.
+
+Macro read paths after the tree
+-------------------------------
+
+After the tree's repair the worst paths are macro reads: the inner
+buffer's ``B_DOUT`` into ``u_seed_gen/inner_hit_c`` (-0.720 ns) and the
+correction table into ``u_cfg_regs/op_rdata`` (-0.23 ns). The read takes
+6.856 ns from ``B_CLK`` at slow; the macro's clock arrives at 4.499 ns and
+the capturing register's at 3.280 ns. A step that delays the clocks of such
+capturing registers by up to four ``sg13g2_buf_2`` stages was tried on a
+copy of the tree database: on the first group (five registers) the capture
+slack moved from -0.720 to -0.637 ns, because the paths that these
+registers launch leave little room. The step was dropped, since the repair
+at global route closed the same paths without it (below).
+
+Stages
+------
+
+==============  ===========================================================
+stage           result
+==============  ===========================================================
+placement       70,047 instances, 1,190,546 um2; setup -1.166 ns, TNS
+                -828.6 ns in the flow mode (func -0.034 ns, TNS -0.15 ns);
+                the worst paths run from ``u_ingest_outer/port_word`` into
+                ``u_outer_bank/occupancy`` (1,024 endpoints, the port
+                register driving 0.488 pF at 1.253 ns of slew)
+clone           148 registers, 387 copies, at most 2 buffer levels from a
+                copy to its loads; setup -1.166 -> -0.015 ns, TNS -828.6
+                -> 0.0 ns; 71,504 instances
+clock tree      253 of 1,694 branch buffers moved, at most 863 um; 111
+                clock nets split. ``trig_clk`` at slow: 8,989 registers,
+                3.253 to 4.684 ns (mean 3.580 ns); ``ring_clk`` 1.866 to
+                2.767 ns
+repair          before: setup -7.769 ns, hold -0.743 ns at fast. After:
+                setup -0.720 ns, TNS -7.8 ns; hold +0.047 ns at fast;
+                73,837 -> 74,925 instances
+global route    before repair: setup -0.212 ns, TNS -11.2 ns; hold -0.103,
+                -0.084 and -0.095 ns at slow, typical and fast; 75
+                electrical violators. After repair (222 buffers for slew
+                and capacitance, 14 for setup, 60 for hold): setup
+                -0.035 ns, TNS -0.1 ns; hold +0.124, +0.094 and +0.050 ns;
+                0 electrical. 472 diodes and 142 jumpers in four rounds, 0
+                antenna violations; with them setup -0.035 ns, hold +0.096,
+                +0.081 and +0.052 ns; 139 electrical violators in the
+                flow's count, which takes diodes as fanout loads. No overflow; 8.39 m of
+                global-route wire; 75,692 instances; 478 s
+==============  ===========================================================
