@@ -46,18 +46,12 @@ if {$::env(ECO_STEP) eq "extract"} {
 }
 
 # Read the extracted parasitics
-# Flat names hold slashes, so the SPEF is read with another divider.
+# The SPEF is read with its own divider. Read with '|', as before, the
+# clock nets whose names hold an escaped '/' found no parasitics: on the
+# routed database of r3, 1,015 drivers were left unannotated (1,961
+# warnings), against 537 (22 warnings) with '/'.
 foreach corner [flow_corners] {
-  sta::set_path_divider |
-  set channel [open $eco_dir/$corner.spef]
-  set text [read $channel]
-  close $channel
-  set channel [open $eco_dir/$corner.read.spef w]
-  puts -nonewline $channel [regsub {\*DIVIDER /} $text {*DIVIDER |}]
-  close $channel
-  read_spef -corner $corner $eco_dir/$corner.read.spef
-  sta::set_path_divider /
-  file delete $eco_dir/$corner.read.spef
+  read_spef -corner $corner $eco_dir/$corner.spef
 }
 
 # Measure what is left
@@ -123,19 +117,120 @@ proc reconnect_diodes {} {
   puts "ECO: [expr {[llength $diodes] - $lost}] antenna diodes back on their nets, $lost left unconnected (their nets were removed)"
 }
 
+# Note each cell's master and place before the repair
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Buffer the clock of each macro whose clock driver stands far off
+# The tree builder's macro tree balances the macros with chains of delay
+# buffers, and the last buffer may stand far from its macro: in r3 the
+# middle buffer's clock pins were driven over 790 um and saw 170 ps at the
+# typical corner once extracted, against the limit of 150 ps. Each macro
+# whose clock pins see more than ECO_MACRO_CLOCK_SLEW ns at the typical
+# corner and lie more than ECO_MACRO_CLOCK_REACH um from their driver gets
+# a copy of that driver below them, fed from the driver's input net, so
+# that the macro keeps its number of buffer levels. The copy counts as a
+# new cell, and the driver's net is routed again.
+proc pin_slew {pin corner} {
+  sta::redirect_string_begin
+  report_slews -corner $corner $pin
+  set text [sta::redirect_string_end]
+  set worst 0.0
+  foreach {-> value} [regexp -all -inline {[0-9.]+:([0-9.]+)} $text] {
+    set worst [expr {max($worst, $value)}]
+  }
+  return $worst
+}
+set macro_clock_buffers 0
+set eco_new_cells {}
+set eco_rerouted_nets {}
+foreach macro [find_macros * *] {
+  set pins {}
+  foreach iterm [$macro getITerms] {
+    if {[regexp {^[AB]_CLK$} [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend pins $iterm
+    }
+  }
+  if {[llength $pins] == 0} continue
+  set net [[lindex $pins 0] getNet]
+  set same 1
+  foreach iterm $pins {
+    if {[$iterm getNet] ne $net} {
+      set same 0
+    }
+  }
+  if {!$same} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || [llength [$net getITerms]] <= [llength $pins] + 1} continue
+  set pin_box [[lindex $pins 0] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set box [$driver getBBox]
+  set reach [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $pin_x) + abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)) / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set slew 0.0
+  foreach iterm $pins {
+    set slew [expr {max($slew, [pin_slew [get_pins [$macro getName]/[[$iterm getMTerm] getName]] typ])}]
+  }
+  puts [format "ECO: clock of %s at %.3f ns (typ), driven by %s from %.0f um" \
+    [$macro getName] $slew [$driver getName] $reach]
+  if {$reach <= $::env(ECO_MACRO_CLOCK_REACH) || $slew <= $::env(ECO_MACRO_CLOCK_SLEW)} continue
+  set input ""
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+      set input [$iterm getNet]
+    }
+  }
+  if {$input eq ""} continue
+  set copy [odb::dbInst_create $block [$driver getMaster] eco_macro_clkbuf_$macro_clock_buffers]
+  set copy_net [odb::dbNet_create $block eco_macro_clknet_$macro_clock_buffers]
+  $copy_net setSigType CLOCK
+  foreach iterm [$copy getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $copy_net
+    } elseif {[$iterm isInputSignal]} {
+      $iterm connect $input
+    }
+  }
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  # Below the pins, outside the macro and its halo
+  set halo [expr {round($::env(MACRO_HALO) * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+  set macro_box [$macro getBBox]
+  set y [expr {[$macro_box yMin] - $halo - [[$copy getMaster] getHeight]}]
+  $copy setLocation [expr {$pin_x - [[$copy getMaster] getWidth] / 2}] $y
+  $copy setPlacementStatus PLACED
+  puts "ECO: copy [$copy getName] placed below the clock pins of [$macro getName]"
+  lappend eco_new_cells [$copy getName]
+  lappend eco_rerouted_nets $net
+  incr macro_clock_buffers
+}
+if {$macro_clock_buffers > 0} {
+  global_connect
+}
+puts "ECO: $macro_clock_buffers macro clock buffers added"
+foreach name $eco_new_cells {
+  dict unset before $name
+}
+
 # Save the routed database unchanged when nothing is to be fixed
-if {!$fix_setup && !$fix_hold && !$fix_electrical} {
+if {!$fix_setup && !$fix_hold && !$fix_electrical && $macro_clock_buffers == 0} {
   reconnect_diodes
   puts "ECO: nothing to fix"
   save_stage 8_eco
   exit
 }
 
-# Note each cell's master and place before the repair
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-}
+
 
 # Repair on the extracted parasitics
 global_route -start_incremental
@@ -179,6 +274,9 @@ foreach inst [$block getInsts] {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
     dict set touched [$net getName] $net
   }
+}
+foreach net $eco_rerouted_nets {
+  dict set touched [$net getName] $net
 }
 set rerouted 0
 dict for {name net} $touched {

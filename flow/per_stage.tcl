@@ -36,13 +36,12 @@ set channel [open $spef]
 set text [read $channel]
 close $channel
 set text [regsub {\*C_UNIT 1 PF} $text {*C_UNIT 1.12 PF}]
-set text [regsub {\*DIVIDER /} $text {*DIVIDER |}]
 set channel [open $spef w]
 puts -nonewline $channel $text
 close $channel
-sta::set_path_divider |
+# Read with the SPEF's own divider; with '|' the clock nets whose names
+# hold an escaped '/' found no parasitics (runs/closure-third.rst)
 read_spef $spef
-sta::set_path_divider /
 
 read_sdc $flow_dir/blackcap_rms_func.sdc
 set_propagated_clock [all_clocks]

@@ -55,6 +55,10 @@ export DRT_ANTENNA_ROUNDS ?= 1
 export ECO_ANTENNA_ROUNDS ?= 4
 
 # ECO, extraction and fill
+# A macro whose clock pins see more than this slew at typical (ns) and lie
+# farther than this from their driver (um) gets a clock buffer beside them
+export ECO_MACRO_CLOCK_SLEW ?= 0.135
+export ECO_MACRO_CLOCK_REACH ?= 100
 export RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export ECO_SETUP_MAX_MISS ?= 2.0
 export ECO_HOLD_MARGIN ?= 0.05
@@ -117,7 +121,7 @@ define eco_stage
   env ECO_STEP=extract $(POST_OPENROAD) $(FLOW_DIR)/eco.tcl
 @$(STAGE) eco $(FLOW_BUILD)/8_eco.odb \
   "$(FLOW_BUILD)/7_2_detail_route.odb $(FLOW_BUILD)/eco/slow.spef $(FLOW_BUILD)/eco/typ.spef $(FLOW_BUILD)/eco/fast.spef $(FLOW_DIR)/eco.tcl $(POST_COMMON)" \
-  "$(call settings,ECO_SETUP_MAX_MISS ECO_HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_MAX_PASSES DRT_END_ITERATION ECO_ANTENNA_ROUNDS GRT_ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER) DRT_THREADS=$(DRT_THREADS)" \
+  "$(call settings,ECO_MACRO_CLOCK_SLEW ECO_MACRO_CLOCK_REACH MACRO_HALO ECO_SETUP_MAX_MISS ECO_HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_MAX_PASSES DRT_END_ITERATION ECO_ANTENNA_ROUNDS GRT_ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER) DRT_THREADS=$(DRT_THREADS)" \
   env ECO_STEP=repair $(DRT_OPENROAD) $(FLOW_DIR)/eco.tcl
 endef
 

@@ -81,15 +81,10 @@ set channel [open $views_dir/${design}_$corner.spef w]
 puts -nonewline $channel $text
 close $channel
 
-# Read the parasitics back
-# Flat names hold slashes, so the SPEF is read with another divider.
-set channel [open $views_dir/read.spef w]
-puts -nonewline $channel [regsub {\*DIVIDER /} $text {*DIVIDER |}]
-close $channel
-sta::set_path_divider |
-read_spef $views_dir/read.spef
-sta::set_path_divider /
-file delete $views_dir/read.spef
+# Read the parasitics back, with the SPEF's own divider
+# Read with '|', the clock nets whose names hold an escaped '/' found no
+# parasitics (runs/closure-third.rst).
+read_spef $views_dir/${design}_$corner.spef
 
 # Write the timing model
 read_functional_sdc

@@ -115,4 +115,63 @@ global route    before repair: setup -0.212 ns, TNS -11.2 ns; hold -0.103,
                 +0.081 and +0.052 ns; 139 electrical violators in the
                 flow's count, which takes diodes as fanout loads. No overflow; 8.39 m of
                 global-route wire; 75,692 instances; 478 s
+detail route    14 threads: 36,711 violations after the first pass, then
+                14,916, 13,963, 269, ..., 18, 0; 6,779,799 um of wire
+                (Metal2 1.669 m, Metal3 2.506 m, Metal4 1.066 m, Metal5
+                1.538 m; r2: 7.53 m), 611,160 vias. One antenna round: 65
+                antenna nets before it, 11 after, left for the ECO; 75,790
+                instances; 24.5 minutes
+ECO             extracted, read with the SPEF's own divider: setup
+                -0.028 ns at slow, hold -0.030 ns over the corners (TNS
+                -0.049 ns at fast), 4 electrical violators with the
+                diodes off their nets. One clock buffer for the middle
+                buffer's clock pins (below), 2 buffers for slew and
+                capacitance, 1 cell resized for setup, 13 hold buffers:
+                16 cells added, 18 nets routed again (11,542 violations
+                after the first pass, then 0). Antenna rounds: 39 nets
+                (73 diodes), 3 (3), 1 (1), then 0 left. 1,307 s on 14
+                threads
+final           75,876 standard cells, 1,354,101 um2, 7 macros, 122,020
+                fill cells
 ==============  ===========================================================
+
+SPEF divider
+------------
+
+The ECO, the views, the stage report and the cloned-register list read
+the extracted SPEF with '|' as the divider, since the flat names hold
+'/'. On r3's routed database that left the clock nets whose names hold an
+escaped '/' (``clknet_..._u_ingest_outer\/gated_clk`` and the like)
+without parasitics:
+
+=========================  ================  ================
+typical corner, routed     divider '|'       divider '/'
+=========================  ================  ================
+unannotated drivers        1,015             537
+reader warnings            1,961             22
+worst clock-pin slew       170 ps            170 ps
+=========================  ================  ================
+
+With '/' the drivers left unannotated are the tree builder's dummy loads
+(366), tie cells, unused macro outputs and the outputs of two clock gates
+that repair cloned (``clone_1_u_ingest_outer/u_clock_gate/u_cell``), whose
+unescaped '/' the reader takes for a hierarchy divider. All four scripts
+now read the SPEF as written. The first ECO start, with '|', read hold at
+-0.146 ns over the corners (TNS -1.445 ns) where the second reads
+-0.030 ns; it was stopped in its routing to take the change.
+
+Macro clock pins
+----------------
+
+On the routed database, extracted, the middle buffer's ``A_CLK`` and
+``B_CLK`` saw 170 ps at the typical corner (limit 150 ps); the next worst
+were the inner buffer and outer macros 0 and 1 at 110 ps. The tree
+builder's macro tree ends in chains of delay buffers, and the last one,
+``delaybuf_22_trig_clk``, drove the middle buffer from 598 um. The ECO now
+gives each macro whose clock pins see more than 135 ps at typical and lie
+more than 100 um from their driver a copy of the driver below its clock
+pins, fed from the driver's input net (``ECO_MACRO_CLOCK_SLEW``,
+``ECO_MACRO_CLOCK_REACH``). In r3 only the middle buffer qualified
+(``eco_macro_clkbuf_0``). The copy is placed below the macro; for the lower
+macro of an outer stack, whose pins face up, that is the far side, and the
+rule would need the side of the pins. No such macro qualified in r3.

@@ -51,25 +51,14 @@ if {[dict size $copies] == 0} {
 puts "Cloned registers: [dict size $copies] registers with copies"
 
 # Read or estimate the wire parasitics
-# Flat names hold slashes, so the SPEF is read with another divider.
+# The SPEF is read with its own divider; with '|' the clock nets whose
+# names hold an escaped '/' found no parasitics (runs/closure-third.rst).
 if {$spef_file ne ""} {
   if {![file exists $spef_file]} {
     stage_error "cloned_registers: $spef_file does not exist"
   }
   puts "Cloned registers: reading $spef_file"
-  set channel [open $spef_file]
-  set text [read $channel]
-  close $channel
-  set read_file [file rootname $report_file].read.spef
-  file mkdir [file dirname $read_file]
-  set channel [open $read_file w]
-  puts -nonewline $channel [regsub {\*DIVIDER /} $text {*DIVIDER |}]
-  close $channel
-  unset text
-  sta::set_path_divider |
-  read_spef $read_file
-  sta::set_path_divider /
-  file delete $read_file
+  read_spef $spef_file
   set wire_source "extracted, $spef_file"
 } else {
   source $platform_dir/setRC.tcl
