@@ -500,7 +500,9 @@ global route    Metal2 to Metal5, no overflow allowed; slew, capacitance
                 the global-route parasitics at slow, typical and fast;
                 diodes at a 30% ratio margin
 detail route    Metal2 to Metal5 on 14 threads; one round of diodes
-eco             extraction, then slew, setup and hold repair on the
+eco             extraction, then a clock buffer beside each macro whose
+                clock pins see over 135 ps at typical from a driver over
+                100 um off, and slew, setup and hold repair on the
                 extracted parasitics; only new and resized cells move, and
                 only their nets are routed again, on 14 threads; up to
                 four rounds of diodes
