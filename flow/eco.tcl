@@ -94,7 +94,9 @@ puts "ECO: before, $electrical slew, capacitance and fanout violations, with the
 
 set fix_setup [expr {$slack < 0 && $slack >= -$::env(ECO_SETUP_MAX_MISS)}]
 set fix_hold [expr {$hold < 0}]
-set fix_electrical [expr {$electrical > 0}]
+# Slew and capacitance are repaired with margins, as at global route, so
+# the repair runs whatever the count at no margin
+set fix_electrical 1
 if {$slack < -$::env(ECO_SETUP_MAX_MISS)} {
   puts [format "ECO: setup left alone, WNS %.3f ns is beyond %.2f ns" $slack $::env(ECO_SETUP_MAX_MISS)]
 }
@@ -211,31 +213,263 @@ foreach macro [find_macros * *] {
   $copy setPlacementStatus PLACED
   puts "ECO: copy [$copy getName] placed below the clock pins of [$macro getName]"
   lappend eco_new_cells [$copy getName]
-  lappend eco_rerouted_nets $net
+  lappend eco_rerouted_nets [$net getName]
   incr macro_clock_buffers
 }
 if {$macro_clock_buffers > 0} {
   global_connect
 }
 puts "ECO: $macro_clock_buffers macro clock buffers added"
+
+# Clock the port registers that the tree clocks late from near their gate
+# Sign-off holds every register that a data port reaches through buffers
+# within 0.5 ns of the mean clock arrival. In r3's first ECO 26 of 222
+# missed at slow (u_ingest_outer/port_word[10] at 3.533 ns, mean 2.890
+# ns): under the outer ingest's gated clock the builder's tree ran from
+# the gate at (873, 469) south to y = 223 and back north through five
+# buffer levels to the port registers at y = 748. Each port register over
+# the mean by more than ECO_PORT_SKEW_TARGET ns at slow is moved, with the
+# other late port registers of its gated tree, to a new clock buffer at
+# the centre of a group of at most CTS_CLUSTER_SIZE, fed by one trunk
+# buffer from the net after the first buffer after the gate. Port registers
+# are found from each data port through at most ECO_PORT_DEPTH cells.
+proc is_register {master} {
+  return [regexp {^sg13g2_s?dfr} $master]
+}
+proc port_registers {} {
+  global block
+  set found [dict create]
+  set depth $::env(ECO_PORT_DEPTH)
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK RESET}} continue
+    if {[regexp {clk|rst_n|scan_en|scan_mode} [$bterm getName]]} continue
+    set work [list $net]
+    set seen [dict create]
+    for {set level 0} {$level < $depth && [llength $work] > 0} {incr level} {
+      set next {}
+      foreach net $work {
+        if {[dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[$inst isBlock]} continue
+          if {[$bterm getIoType] eq "INPUT"} {
+            # Forward from an input port to the registers' data inputs
+            if {![$iterm isInputSignal]} continue
+            if {[is_register $master]} {
+              if {[[$iterm getMTerm] getName] eq "D"} {
+                dict set found [$inst getName] $inst
+              }
+              continue
+            }
+            foreach other [$inst getITerms] {
+              if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
+                lappend next [$other getNet]
+              }
+            }
+          } else {
+            # Back from an output port to the registers that drive it
+            if {![$iterm isOutputSignal]} continue
+            if {[is_register $master]} {
+              dict set found [$inst getName] $inst
+              continue
+            }
+            foreach other [$inst getITerms] {
+              if {[$other isInputSignal] && [$other getNet] ne "NULL" && [$other getSigType] ni {POWER GROUND}} {
+                lappend next [$other getNet]
+              }
+            }
+          }
+        }
+      }
+      set work $next
+    }
+  }
+  return [dict values $found]
+}
+proc clock_driver {iterm} {
+  foreach other [[$iterm getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      return [$other getInst]
+    }
+  }
+  return ""
+}
+set port_clock_buffers 0
+set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+set arrivals [dict create]
+set sum 0.0
+dict for {pin corners} [dict get $latencies trig_clk] {
+  if {![dict exists $corners slow]} continue
+  set sum [expr {$sum + [dict get $corners slow]}]
+  dict set arrivals [[sta::sta_to_db_inst [$pin instance]] getName] [dict get $corners slow]
+}
+if {[dict size $arrivals] == 0} {
+  stage_error "no trig_clk register latency at the slow corner"
+}
+set mean [expr {$sum / [dict size $arrivals] * 1e9}]
+set late [dict create]
+foreach inst [port_registers] {
+  set clock_iterm [$inst findITerm CLK]
+  if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
+  set name [$inst getName]
+  if {![dict exists $arrivals $name]} continue
+  set arrival [expr {[dict get $arrivals $name] * 1e9}]
+  if {$arrival - $mean <= $::env(ECO_PORT_SKEW_TARGET)} continue
+  # Walk up the clock path to the gate; the net after its first buffer feeds the new buffer
+  set driver [clock_driver $clock_iterm]
+  set path {}
+  while {$driver ne "" && [regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} {
+    lappend path $driver
+    set input ""
+    foreach iterm [$driver getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [$iterm getSigType] ni {POWER GROUND}} {
+        set input $iterm
+      }
+    }
+    if {$input eq ""} break
+    set driver [clock_driver $input]
+  }
+  if {$driver eq "" || ![regexp {gcp} [[$driver getMaster] getName]] || [llength $path] < 3} continue
+  set feed [[[lindex $path end] findITerm X] getNet]
+  dict lappend late [$feed getName] [list $inst $arrival]
+}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+# Groups of at most CTS_CLUSTER_SIZE registers by x, so that no buffer
+# drives more than the Liberty fanout limit; the feed net takes no more
+# loads than that limit either
+set groups {}
+dict for {feed_name members} $late {
+  set feed [$block findNet $feed_name]
+  set loads 0
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    }
+  }
+  # The latest registers first, as many as one trunk buffer can feed
+  set size $::env(CTS_CLUSTER_SIZE)
+  set room [expr {$loads < $size ? $size * $size : 0}]
+  set latest [lsort -real -decreasing -index 1 $members]
+  if {[llength $latest] > $room} {
+    puts "ECO: $feed_name carries $loads loads; [expr {[llength $latest] - $room}] late port registers left on their tree"
+    set latest [lrange $latest 0 [expr {$room - 1}]]
+  }
+  set ordered [lsort -integer -index 1 [lmap member $latest {list $member [lindex [[lindex $member 0] getLocation] 0]}]]
+  for {set first 0} {$first < [llength $ordered]} {incr first $size} {
+    lappend groups [list $feed_name [lmap entry [lrange $ordered $first [expr {$first + $size - 1}]] {lindex $entry 0}]]
+  }
+}
+set emptied {}
+# One trunk buffer for each feed net, at the centre of its registers, so
+# that one wire leaves the gated tree; a group buffer for each group
+set trunks [dict create]
+foreach group $groups {
+  lassign $group feed_name members
+  dict lappend trunk_members $feed_name {*}$members
+}
+if {[info exists trunk_members]} {
+  dict for {feed_name members} $trunk_members {
+    set feed [$block findNet $feed_name]
+    set x 0.0
+    set y 0.0
+    foreach member $members {
+      lassign [[lindex $member 0] getLocation] px py
+      set x [expr {$x + $px}]
+      set y [expr {$y + $py}]
+    }
+    set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] eco_port_trunkbuf_[dict size $trunks]]
+    set trunk_net [odb::dbNet_create $block eco_port_trunknet_[dict size $trunks]]
+    $trunk_net setSigType CLOCK
+    [$trunk findITerm A] connect $feed
+    [$trunk findITerm X] connect $trunk_net
+    $trunk setLocation [expr {round($x / [llength $members])}] [expr {round($y / [llength $members])}]
+    $trunk setPlacementStatus PLACED
+    lappend eco_new_cells [$trunk getName]
+    lappend eco_rerouted_nets [$feed getName]
+    dict set trunks $feed_name $trunk_net
+  }
+}
+foreach group $groups {
+  lassign $group feed_name members
+  set feed [dict get $trunks $feed_name]
+  set x 0.0
+  set y 0.0
+  foreach member $members {
+    lassign [[lindex $member 0] getLocation] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  set x [expr {round($x / [llength $members])}]
+  set y [expr {round($y / [llength $members])}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] eco_port_clkbuf_$port_clock_buffers]
+  set buffer_net [odb::dbNet_create $block eco_port_clknet_$port_clock_buffers]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm X] connect $buffer_net
+  foreach member $members {
+    set clock_iterm [[lindex $member 0] findITerm CLK]
+    lappend eco_rerouted_nets [[$clock_iterm getNet] getName]
+    lappend emptied [$clock_iterm getNet]
+    $clock_iterm disconnect
+    $clock_iterm connect $buffer_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend eco_new_cells [$buffer getName]
+  set worst [tcl::mathfunc::max {*}[lmap member $members {lindex $member 1}]]
+  puts [format "ECO: %d port registers up to %.3f ns (mean %.3f ns at slow) clocked by %s from a trunk buffer on %s" \
+    [llength $members] $worst $mean [$buffer getName] $feed_name]
+  incr port_clock_buffers
+}
+# A tree buffer left with no load goes, with its net
+set removed 0
+foreach net [lsort -unique $emptied] {
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } elseif {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$loads > 0 || $driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} continue
+  set input [[$driver findITerm A] getNet]
+  lappend eco_rerouted_nets [$input getName]
+  odb::dbInst_destroy $driver
+  odb::dbNet_destroy $net
+  incr removed
+}
+if {$port_clock_buffers > 0} {
+  global_connect
+}
+puts "ECO: $port_clock_buffers port clock buffers added, $removed tree buffers left without load removed"
 foreach name $eco_new_cells {
   dict unset before $name
 }
 
 # Save the routed database unchanged when nothing is to be fixed
-if {!$fix_setup && !$fix_hold && !$fix_electrical && $macro_clock_buffers == 0} {
+if {!$fix_setup && !$fix_hold && !$fix_electrical && $macro_clock_buffers == 0 && $port_clock_buffers == 0} {
   reconnect_diodes
   puts "ECO: nothing to fix"
   save_stage 8_eco
   exit
 }
 
-
-
 # Repair on the extracted parasitics
 global_route -start_incremental
 if {$fix_electrical} {
-  repair_design
+  # The nets that repair makes have no extracted parasitics, so it sizes
+  # their repeaters for no wire: in r3's first ECO an sg13g2_buf_1
+  # (wire10906) was left driving 1.5 mm, 374.8 fF against its 300 fF.
+  # The cells of ECO_WEAK_REPEATERS are not used for it.
+  set weak [get_lib_cells $::env(ECO_WEAK_REPEATERS)]
+  set_dont_use $weak
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  unset_dont_use $weak
 }
 if {$fix_setup} {
   repair_timing -setup -setup_margin 0.0 -repair_tns $::env(REPAIR_TNS_PERCENT) -max_passes $::env(REPAIR_MAX_PASSES)
@@ -245,6 +479,49 @@ if {$fix_hold} {
 }
 
 reconnect_diodes
+
+# Buffer each driver that still breaks its capacitance limit
+# Sign-off counts the diodes' capacitance, which the repair above did not
+# see, and repair left two pins over in r3's first ECO: a macro output,
+# u_outer_bank/u_macro_3/u_macro/B_DOUT[27], at 70.7 fF against 64 fF, and
+# a repeater, wire10906 (sg13g2_buf_1), driving 1.5 mm at 374.8 fF against
+# 300 fF. With the diodes back on their nets, each driver pin over its
+# limit gets a buffer of ECO_CAP_BUFFER at the pin, which drives the net.
+proc capacitance_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  set pending ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[regexp {^\s+-?[0-9.]+\s+-?[0-9.]+\s+-?[0-9.]+ \(VIOLATED\)} $line] && $pending ne ""} {
+      lappend pins $pending
+    }
+    if {[regexp {^(\S+)\s*$} $line -> name]} {
+      set pending $name
+    } else {
+      set pending ""
+    }
+  }
+  return [lsort -unique $pins]
+}
+set cap_buffers 0
+foreach name [capacitance_violators] {
+  set pin [get_pins $name]
+  if {$pin eq "" || [get_property $pin direction] ne "output"} continue
+  set net [get_nets -of_objects $pin]
+  set db_inst [sta::sta_to_db_inst [$pin instance]]
+  set box [[$db_inst findITerm [get_property $pin lib_pin_name]] getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  insert_buffer -buffer_cell $::env(ECO_CAP_BUFFER) -net $net -location $location \
+    -buffer_name eco_cap_buffer_$cap_buffers -net_name eco_cap_net_$cap_buffers
+  puts "ECO: buffer eco_cap_buffer_$cap_buffers at $name, over its capacitance limit"
+  incr cap_buffers
+}
+puts "ECO: $cap_buffers drivers over their capacitance limit buffered at the pin"
 
 # Legalize only the new and resized cells
 # Every other cell is locked, so that its wires stay valid.
@@ -275,8 +552,11 @@ foreach inst [$block getInsts] {
     dict set touched [$net getName] $net
   }
 }
-foreach net $eco_rerouted_nets {
-  dict set touched [$net getName] $net
+foreach name [lsort -unique $eco_rerouted_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
 }
 set rerouted 0
 dict for {name net} $touched {

@@ -175,3 +175,80 @@ pins, fed from the driver's input net (``ECO_MACRO_CLOCK_SLEW``,
 (``eco_macro_clkbuf_0``). The copy is placed below the macro; for the lower
 macro of an outer stack, whose pins face up, that is the far side, and the
 rule would need the side of the pins. No such macro qualified in r3.
+
+First sign-off of r3 (r3a)
+--------------------------
+
+``signoff run signoff/blackcap_rms.toml --record`` on the final layout of
+the ECO above (commit fe1865e, empty pending list). It was stopped during
+DRC, after every other check had reported, once the two failures below
+had been read; the ECO was then extended and run again. As printed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  bench        16 of 16 items passed, 17 s
+    PASS  size         2 of 2 items passed, 18 s
+    PASS  coverage     3 of 3 items passed, 22 s
+    PASS  placement    3 of 3 items passed, 40 s
+    PASS  structure    6 of 6 items passed, 53 s
+    PASS  antenna      1 of 1 items passed, 87 s
+    PASS  grid         7 of 7 items passed, 106 s
+    PASS  crossings    8 of 8 items passed, 110 s
+    PASS  parasitics   3 of 3 items passed, 133 s
+    FAIL  electrical   15 of 19 items passed, 135 s
+            fail capacitance/func/slow_1p08V_125C: 2 pins over; worst wire10906/X 374.8 fF
+              (at most 300), u_outer_bank/u_macro_3/u_macro/B_DOUT[27] 70.73 fF (at most 64)
+            (the same in shift, and wire10906/X alone at typical)
+    PASS  corners      12 of 12 items passed, 136 s
+    PASS  slack        39 of 39 items passed, 137 s
+    PASS  macros       15 of 15 items passed, 152 s
+    PASS  mutants      2 of 2 items passed, 214 s
+    PASS  gatesim      24 of 24 items passed, 239 s
+    FAIL  clocks       15 of 16 items passed, 241 s
+            fail port_skew/func/slow_1p08V_125C/trig_clk: 0.64247 ns (at most 0.5),
+              u_ingest_outer/port_word[10]$_DFF_P_/CLK at 3.533, mean 2.89; 26 of 222 port
+              registers over
+    PASS  constrained  19 of 19 items passed, 241 s
+    PASS  sdc          21 of 21 items passed, 242 s
+    PASS  exceptions   3 of 3 items passed, 242 s
+    PASS  power        4 of 4 items passed, 345 s
+    PASS  equiv        6 of 6 items passed, 428 s
+    PASS  routing      6 of 6 items passed, 438 s
+    PASS  ir           2 of 2 items passed, 469 s
+    PASS  rtl          6 of 6 items passed, 551 s
+    PASS  lvs          12 of 12 items passed, 820 s
+
+Worst slack in its timing tables: setup +0.007 ns (func, slow), hold
++0.014 ns (func and shift, fast). The clock slew items passed (no clock pin
+over 150 ps at typical), and so did antenna.
+
+Causes:
+
+- ``wire10906`` is an ``sg13g2_buf_1`` that the ECO's ``repair_design``
+  inserted on the net from ``u_ring_node/ring_out_data[3]`` to its output
+  buffer on the west edge. The nets that repair makes have no extracted
+  parasitics (EST-0027, wire load models), so the repeater was sized for
+  no wire and drives 1.5 mm once routed. The macro output
+  ``B_DOUT[27]`` of outer macro 3 was over its limit in the ECO's own
+  report too (0.07 pF against 0.064 pF), and repair left it.
+- The port registers of the outer ingest sit under its gated clock,
+  whose tree runs from the gate at (873, 469) south to y = 223 and back
+  north through five buffer levels to the registers at y = 748, near the
+  outer hit pins. Their clocks arrive at 3.36 to 3.54 ns against the mean
+  of 2.89 ns. In r2 the largest port skew was 0.447 ns.
+
+Fixes in the ECO (second run of the stage):
+
+- The repair of slew and capacitance runs with 10% margins, and without
+  ``sg13g2_buf_1`` and ``sg13g2_buf_2``; after it, with the diodes back on
+  their nets, each driver still over its capacitance limit gets an
+  ``sg13g2_buf_4`` at its pin (2 in r3: ``B_DOUT[27]`` and
+  ``ring_out_data[3]``).
+- Each port register (found from each data port through at most four
+  cells) clocked more than 0.35 ns after the mean at slow moves to a new
+  clock buffer at the centre of a group of at most eight, fed by one
+  trunk buffer from the net after the first buffer behind its gate. In
+  r3: 53 registers of the outer ingest (port registers and their copies),
+  7 group buffers and 1 trunk buffer on
+  ``clknet_0_u_ingest_outer/gated_clk``; 16 tree buffers left without a
+  load were removed.
