@@ -16,7 +16,7 @@ The test column names the bench run (``+test=NAME``), an own check, or the
 flow run that you run to check the fix. The status is ``passes`` when that
 test exists and passes at commit 825d7a0 (rows DR-7 and DR-8: in run r1 of
 the frozen RTL, ``runs/routed-first.rst``; row DR-14: in run r2,
-``runs/signoff.rst``; row D: with the change to event control that fixes
+``runs/signoff-r2.rst``; row D: with the change to event control that fixes
 it, commit 5b338d9), and ``open`` when it does not
 exist yet or has not passed.
 

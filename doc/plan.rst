@@ -502,8 +502,16 @@ global route    Metal2 to Metal5, no overflow allowed; slew, capacitance
 detail route    Metal2 to Metal5 on 14 threads; one round of diodes
 eco             extraction, then a clock buffer beside each macro whose
                 clock pins see over 135 ps at typical from a driver over
-                100 um off, and slew, setup and hold repair on the
-                extracted parasitics; only new and resized cells move, and
+                100 um off; each port register clocked over 0.35 ns after
+                the mean moved, in groups of at most 8 nearest neighbours,
+                to a clock buffer of its own fed by one trunk buffer from
+                the net after its gate's first buffer; slew and
+                capacitance repair with 10% margins and no repeater weaker
+                than sg13g2_buf_4; a buffer at each driver over its
+                capacitance limit with the diodes on and the slow
+                capacitance raised by 20%; setup and hold repair, all on
+                the extracted parasitics; only new and resized cells
+                move, and
                 only their nets are routed again, on 14 threads; up to
                 four rounds of diodes
 finish          fill cells (no decap), the final database, DEF and GDS

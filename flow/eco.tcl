@@ -125,6 +125,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# Global routing follows every change from here, the new clock buffers'
+# nets included: started after them, as in r3's third ECO, it left two of
+# them without a route (eco_port_clknet_3 and _5), and sign-off found no
+# parasitics on them.
+global_route -start_incremental
+
 # Buffer the clock of each macro whose clock driver stands far off
 # The tree builder's macro tree balances the macros with chains of delay
 # buffers, and the last buffer may stand far from its macro: in r3 the
@@ -337,7 +343,7 @@ foreach inst [port_registers] {
   dict lappend late [$feed getName] [list $inst $arrival]
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-# Groups of at most CTS_CLUSTER_SIZE registers by x, so that no buffer
+# Groups of at most CTS_CLUSTER_SIZE registers, so that no buffer
 # drives more than the Liberty fanout limit; the feed net takes no more
 # loads than that limit either
 set groups {}
@@ -357,9 +363,19 @@ dict for {feed_name members} $late {
     puts "ECO: $feed_name carries $loads loads; [expr {[llength $latest] - $room}] late port registers left on their tree"
     set latest [lrange $latest 0 [expr {$room - 1}]]
   }
-  set ordered [lsort -integer -index 1 [lmap member $latest {list $member [lindex [[lindex $member 0] getLocation] 0]}]]
-  for {set first 0} {$first < [llength $ordered]} {incr first $size} {
-    lappend groups [list $feed_name [lmap entry [lrange $ordered $first [expr {$first + $size - 1}]] {lindex $entry 0}]]
+  # Each group is the latest register left and its nearest late
+  # neighbours, so that a group buffer's net stays short
+  set left $latest
+  while {[llength $left] > 0} {
+    lassign [[lindex $left 0 0] getLocation] x0 y0
+    set near [lsort -integer -index 1 [lmap member $left {
+      lassign [[lindex $member 0] getLocation] x y
+      list $member [expr {abs($x - $x0) + abs($y - $y0)}]
+    }]]
+    set group [lmap entry [lrange $near 0 [expr {$size - 1}]] {lindex $entry 0}]
+    lappend groups [list $feed_name $group]
+    set left [lmap entry [lrange $near $size end] {lindex $entry 0}]
+    set left [lsort -real -decreasing -index 1 $left]
   }
 }
 set emptied {}
@@ -460,7 +476,6 @@ if {!$fix_setup && !$fix_hold && !$fix_electrical && $macro_clock_buffers == 0 &
 }
 
 # Repair on the extracted parasitics
-global_route -start_incremental
 if {$fix_electrical} {
   # The nets that repair makes have no extracted parasitics, so it sizes
   # their repeaters for no wire: in r3's first ECO an sg13g2_buf_1
@@ -487,6 +502,7 @@ reconnect_diodes
 # a repeater, wire10906 (sg13g2_buf_1), driving 1.5 mm at 374.8 fF against
 # 300 fF. With the diodes back on their nets, each driver pin over its
 # limit gets a buffer of ECO_CAP_BUFFER at the pin, which drives the net.
+# Nets that repair made have no parasitics and are not judged here.
 proc capacitance_violators {} {
   sta::redirect_string_begin
   report_check_types -max_capacitance -violators
@@ -507,6 +523,22 @@ proc capacitance_violators {} {
   }
   return [lsort -unique $pins]
 }
+# The check runs on the slow corner's parasitics raised by
+# ECO_CAP_CHECK_MARGIN, since a driver just under its limit here can be
+# over it at sign-off: in r3's third ECO, u_ring_node/ring_out_data[7]
+# read 0.53 pF against 600 fF, and sign-off read 601.3 fF (its 2.2 mm net
+# to the west edge extracts 15% higher there). No timing is read after
+# this point.
+set channel [open $eco_dir/slow.spef]
+set text [read $channel]
+close $channel
+set scale [expr {[dict get $capacitance_scale slow] * (1.0 + $::env(ECO_CAP_CHECK_MARGIN) / 100.0)}]
+set channel [open $eco_dir/slow.margin.spef w]
+puts -nonewline $channel [regsub {\*C_UNIT [0-9.]+ PF} $text "*C_UNIT $scale PF"]
+close $channel
+unset text
+read_spef -corner slow $eco_dir/slow.margin.spef
+file delete $eco_dir/slow.margin.spef
 set cap_buffers 0
 foreach name [capacitance_violators] {
   set pin [get_pins $name]

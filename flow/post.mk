@@ -60,10 +60,12 @@ export ECO_ANTENNA_ROUNDS ?= 4
 export ECO_MACRO_CLOCK_SLEW ?= 0.135
 export ECO_MACRO_CLOCK_REACH ?= 100
 # Margins (%) of the ECO's slew and capacitance repair, and the buffer
-# put at a driver that is still over its capacitance limit after it
+# put at a driver that is still over its capacitance limit after it, with
+# the slow corner's capacitance raised by ECO_CAP_CHECK_MARGIN (%)
 export ECO_SLEW_MARGIN ?= 10
 export ECO_CAP_MARGIN ?= 10
 export ECO_CAP_BUFFER ?= sg13g2_buf_4
+export ECO_CAP_CHECK_MARGIN ?= 20
 # Port registers clocked later than the mean by more than this (ns, slow)
 # get a clock buffer fed from the first buffer after their gate
 export ECO_PORT_SKEW_TARGET ?= 0.35
@@ -132,7 +134,7 @@ define eco_stage
   env ECO_STEP=extract $(POST_OPENROAD) $(FLOW_DIR)/eco.tcl
 @$(STAGE) eco $(FLOW_BUILD)/8_eco.odb \
   "$(FLOW_BUILD)/7_2_detail_route.odb $(FLOW_BUILD)/eco/slow.spef $(FLOW_BUILD)/eco/typ.spef $(FLOW_BUILD)/eco/fast.spef $(FLOW_DIR)/eco.tcl $(POST_COMMON)" \
-  "$(call settings,ECO_MACRO_CLOCK_SLEW ECO_MACRO_CLOCK_REACH ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_CAP_BUFFER ECO_WEAK_REPEATERS ECO_PORT_SKEW_TARGET ECO_PORT_DEPTH CTS_ROOT_BUFFER MACRO_HALO ECO_SETUP_MAX_MISS ECO_HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_MAX_PASSES DRT_END_ITERATION ECO_ANTENNA_ROUNDS GRT_ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER) DRT_THREADS=$(DRT_THREADS)" \
+  "$(call settings,ECO_MACRO_CLOCK_SLEW ECO_MACRO_CLOCK_REACH ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_CAP_BUFFER ECO_CAP_CHECK_MARGIN ECO_WEAK_REPEATERS ECO_PORT_SKEW_TARGET ECO_PORT_DEPTH CTS_ROOT_BUFFER MACRO_HALO ECO_SETUP_MAX_MISS ECO_HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_MAX_PASSES DRT_END_ITERATION ECO_ANTENNA_ROUNDS GRT_ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER) DRT_THREADS=$(DRT_THREADS)" \
   env ECO_STEP=repair $(DRT_OPENROAD) $(FLOW_DIR)/eco.tcl
 endef
 

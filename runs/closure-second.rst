@@ -207,7 +207,7 @@ Sign-off of r2, by class
 ------------------------
 
 ``signoff run signoff/blackcap_rms.toml --record`` on r2's final layout
-(``runs/signoff.rst``). Each class of r1's sign-off against r2:
+(``runs/signoff-r2.rst``). Each class of r1's sign-off against r2:
 
 ==============  ==============================  ==============================  =========================================
 class           r1 (sign-off)                   r2 (sign-off)                   cause fixed

@@ -252,3 +252,38 @@ Fixes in the ECO (second run of the stage):
   7 group buffers and 1 trunk buffer on
   ``clknet_0_u_ingest_outer/gated_clk``; 16 tree buffers left without a
   load were removed.
+
+Second sign-off of r3 (r3b)
+---------------------------
+
+The same command on the layout of that ECO (commit 86c2d95), stopped
+during DRC once the failures below had been read. Slack, clocks (port skew
+included), antenna, gatesim, equiv, rtl, power, IR drop and the rest
+passed; worst setup +0.016 ns at slow and worst hold +0.028 ns at fast in
+its timing tables. It failed four checks::
+
+    FAIL  parasitics   0 of 3 items passed, 131 s
+            fail slow_1p08V_125C: 2 of 75148 loaded nets have no or partial parasitics
+              (unrouted or open?): eco_port_clknet_3, eco_port_clknet_5
+    FAIL  electrical   17 of 19 items passed, 132 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst
+              u_ring_node/ring_out_data[7]$_DFFE_PN0P_/Q 601.3 fF (at most 600)
+    FAIL  routing      5 of 6 items passed, 438 s
+            fail opens: 2 of 75157 signal nets open: eco_port_clknet_3 (...), eco_port_clknet_5 (...)
+    FAIL  lvs          11 of 12 items passed, 804 s
+            fail opens: 2 opens: eco_port_clknet_5 is in 9 pieces, ..., eco_port_clknet_3 is in 9 pieces
+
+Causes and fixes:
+
+- The ECO started incremental global routing after the new clock
+  buffers had been connected, so two of their nets had no route guides
+  and stayed unrouted. Incremental global routing now starts before the
+  first change.
+- ``ring_out_data[7]`` drives 2.2 mm to its output buffer on the west edge;
+  the ECO's extraction reads 0.53 pF where sign-off reads 601.3 fF. The
+  check after the diodes are back now runs on the slow capacitance raised
+  by 20% (``ECO_CAP_CHECK_MARGIN``).
+- The groups of late port registers were cut by x alone, which can join
+  registers far apart in y (``port_word[17]`` sits at (770, 305) um, about
+  440 um south of most of the outer ingest's port registers). Each group
+  is now the latest register left and its nearest late neighbours.

@@ -33,6 +33,14 @@ r2     ebb5787/     global route    +0.084       0.0           +0.055      0    
        81006d3
 r2e1   ebb5787/     ECO, flow's     -4.557       -3,016.9      +0.175      0         n/a    n/a          :doc:`closure-second`
        e3c8ed5      extraction
-r2     ebb5787/     routed, ECO,    +0.022       0.0           +0.044      0         0      1.353        :doc:`signoff`
+r2     ebb5787/     routed, ECO,    +0.022       0.0           +0.044      0         0      1.353        :doc:`signoff-r2`
        e70efe2      sign-off
+r3     5b338d9/     global route    -0.035       -0.1          +0.050      0         n/a    n/a          :doc:`closure-third`
+       05f0836
+r3a    5b338d9/     routed, ECO,    +0.007       n/a           +0.014      0         n/a    1.354        :doc:`closure-third`
+       fe1865e      sign-off (no
+                    DRC)
+r3b    5b338d9/     routed, ECO,    +0.016       n/a           +0.028      0         n/a    n/a          :doc:`closure-third`
+       86c2d95      sign-off (no
+                    DRC)
 =====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================
