@@ -15,8 +15,8 @@ mutant draw.
 The test column names the bench run (``+test=NAME``), an own check, or the
 flow run that you run to check the fix. The status is ``passes`` when that
 test exists and passes at commit 825d7a0 (rows DR-7 and DR-8: in run r1 of
-the frozen RTL, ``runs/routed-first.rst``; row DR-14: in run r2,
-``runs/signoff-r2.rst``; row D: with the change to event control that fixes
+the frozen RTL, ``runs/routed-first.rst``; row DR-14: in run r3,
+``runs/signoff.rst``; row D: with the change to event control that fixes
 it, commit 5b338d9), and ``open`` when it does not
 exist yet or has not passed.
 
@@ -176,8 +176,13 @@ exist yet or has not passed.
        (``sta.tsv`` of r1's sign-off, func mode). In run r2 the inner
        buffer's worst, ``B_DOUT[7]`` to ``u_seed_gen/inner_hit_c[7]``, keeps
        +0.045 ns and the middle buffer's +0.589 ns (r2's sign-off, func
-       mode, slow)
-     - passes
+       mode, slow). In run r3, the final build, the inner buffer's worst,
+       ``B_DOUT[2]`` to ``u_seed_gen/inner_hit_c[2]``, misses by 0.028 ns
+       and the middle buffer's keeps +0.303 ns (r3's sign-off, func mode,
+       slow); the inner path carries a buffer that the ECO put at the macro
+       pin for capacitance after its setup repair
+       (``runs/closure-third.rst``)
+     - open
    * - A
      - Holding back only the closing word cannot give ``ready`` from a register
        and still accept one event every 136 cycles.

@@ -8,13 +8,17 @@ the scan stitch order, the split of wide clock nets, and the routed ECO's
 antenna rounds and threads. Setup is at slow_1p08V_125C with 5% derates and
 0.26 ns uncertainty; hold at the corner named.
 
-The command was started three times in the same build folder. The first
-start was stopped in the clone stage, after the scan links had been
-measured; the second after the tree stage, once its clock-pin slew had
-been read; the third ran on. A stage runs again only when the content of
-its inputs changes, so the third start reused synthesis, the floorplan,
-the pins, scan insertion and the power grid of the first, and the
-placement and clone stages of the second.
+The command was started several times in the same build folder, each
+time to take a fix: it was stopped in the clone stage once the scan links
+had been measured, after the tree stage once its clock-pin slew had been
+read, three times early in the ECO (the SPEF divider and the macro clock
+rule), and after the sign-off runs r3a and r3b. The later ECO runs were
+started as ``make do-eco`` and the views and stage report as ``make -j2
+views stages``, before ``make signoff`` went on from the saved databases.
+A stage runs again only when the content of its inputs changes, so the
+final build reused synthesis, the floorplan, the pins, scan insertion and
+the power grid of the first start, the placement and clone stages of the
+second, and the tree, global and detailed routing of the third.
 
 Scan stitch order
 -----------------
@@ -287,3 +291,51 @@ Causes and fixes:
   registers far apart in y (``port_word[17]`` sits at (770, 305) um, about
   440 um south of most of the outer ingest's port registers). Each group
   is now the latest register left and its nearest late neighbours.
+
+Third ECO and final sign-off of r3
+----------------------------------
+
+The ECO of commit d577d9d on the same routed database: 1 macro clock
+buffer; 53 port registers moved to 7 group buffers under 1 trunk buffer,
+16 emptied tree buffers removed; 27 drivers buffered at the pin for
+capacitance (ten macro outputs among them, and ``ring_out_data[1,3,4,5,7]``);
+no net left without a route; antenna nets 40, 3, then 0; 1,043 s. Final:
+75,908 standard cells, 1,354,379 um2, 121,999 fill cells.
+
+Its sign-off is recorded in ``runs/signoff.rst``. Two checks fail:
+
+- ``slack``: setup -0.028 ns at slow in the func mode, 3 of 18,928
+  endpoints, -0.044 ns in all. The worst is the inner buffer's read,
+  ``B_DOUT[2]`` to ``u_seed_gen/inner_hit_c[2]``: 6.758 ns from the clock
+  in the macro, then 0.218 ns in ``eco_cap_buffer_10`` (``sg13g2_buf_4``),
+  the buffer that the capacitance step put at the macro pin after the
+  ECO's setup repair, and 0.188 ns in the repeater. The correction table's
+  read into ``u_cfg_regs/op_rdata[20]`` misses by 0.012 ns the same way.
+  Nothing times the paths again after that step.
+- ``clocks``: 2 of 9,233 clock pins at 239.38 ps at the typical corner
+  (``u_ingest_outer/port_word[7]$_DFF_P__clone_1`` the worst). The groups
+  of late port registers take the copies that the clone stage placed at
+  their loads, which lie across the die: the seven group nets span 57 to
+  1,945 um of half perimeter, and the trunk net 1,875 um.
+
+Every other check passes, port skew, capacitance and the routing and LVS
+opens of r3b among them.
+
+By class, r2 against r3 at sign-off:
+
+==============  ==============================  ==============================
+class           r2                              r3
+==============  ==============================  ==============================
+slack           +0.022 ns setup, +0.044 ns      -0.028 ns setup (3 endpoints),
+                hold                            +0.008 ns hold
+electrical      19 of 19                        19 of 19
+antenna         2 nets (210.08, 271.84)         passes
+clocks          152.39 ps on 2 pins (typ)       239.38 ps on 2 pins (typ);
+                                                port skew passes
+==============  ==============================  ==============================
+
+Next run, from these causes: time the paths again after the capacitance
+buffers (or let the setup repair size them), keep a port register group
+within the 150 um leaf span and leave register copies that lie far from
+the others on their own buffer, and move this clock work from the ECO into
+the tree stage, where the outer ingest's gated tree is built.

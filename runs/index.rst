@@ -4,7 +4,7 @@ Runs
 One row for each flow run that decided something. Setup figures are at
 slow_1p08V_125C with 5% derates and 0.26 ns uncertainty, with ideal clocks
 before the tree; hold is at fast_1p32V_m40C. Area is the placed
-standard-cell area. The rows of r1 and of r2 at sign-off give sign-off's
+standard-cell area. The rows of r1, r2, r3a, r3b and r3 at sign-off give sign-off's
 figures on the extracted final layout (hold over every corner and mode; r1's
 worst hold miss is at the slow corner). Row r2e1 is the first routed ECO of
 r2, measured by the flow's own extraction and not signed off.
@@ -43,4 +43,6 @@ r3a    5b338d9/     routed, ECO,    +0.007       n/a           +0.014      0    
 r3b    5b338d9/     routed, ECO,    +0.016       n/a           +0.028      0         n/a    n/a          :doc:`closure-third`
        86c2d95      sign-off (no
                     DRC)
+r3     5b338d9/     routed, ECO,    -0.028       -0.044        +0.008      0         0      1.354        :doc:`signoff`,
+       d577d9d      sign-off                                                                             :doc:`closure-third`
 =====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================
