@@ -7,7 +7,9 @@ plan and failed. The fixes are part of :doc:`plan` and :doc:`interface`. A
 second review covered the later changes to the ready rule, scan and pair
 selection (rows A to C). A third review covered the change that checks first words
 from registered header fields (commit ebb5787); its one fault, row D, is
-older than that change and is fixed in event control. Rows M-1 to M-4 are the mutants that survived the
+older than that change and is fixed in event control. A fourth review covered
+the tree stage's early macro clocks and the ECO's bounded port-register
+groups (rows E-1 to E-5, against the requirements and the plan alone). Rows M-1 to M-4 are the mutants that survived the
 bench in the sign-off run of r1, with the test that now fails on each, or
 the reason why no port can show it. They change neither the design nor the
 mutant draw.
@@ -279,3 +281,71 @@ exist yet or has not passed.
      - None possible at a port.
      - none; the reason is given here
      - cannot be seen
+   * - E-1
+     - The tap that clocks the macros early re-feeds a whole clock buffer.
+       If that buffer also drove registers, a read-data capture register on
+       it would move with its macro and the read would gain nothing, an
+       input register would lose setup, and a scan link from it would lose
+       about 0.15 ns of hold at fast.
+     - serious
+     - The builder gives the macro clock pins trees of their own. On r3's
+       tree the three tapped buffers drive only macro clock pins and one
+       buffer of another macro's chain. The tree stage now taps only a
+       buffer that reaches macro clock pins alone, directly or through
+       buffers, and leaves any other with a log line (plan, Clocks). The
+       flow's constraints leave ``scan_en`` free, so shift paths are
+       repaired for hold.
+     - tree stage log of run r4 (``Tree: macro clock net ... fed from``);
+       sign-off hold in both modes in r4
+     - open
+   * - E-2
+     - The plan named the port registers' clock gate only as the buffer
+       banks' write-side gate (enable: a word is being written). On that
+       gate an empty closing word, a dropped 65th word with ``last``, or a
+       word offered while ``ready`` is low would not load the port
+       registers, and the event would not close or the first-word check
+       would read an old tag.
+     - serious
+     - The plan was incomplete, not the RTL. The ingest's gate opens
+       whenever ``hit_L_ready`` is high or a write is due, and loads
+       ``port_word``, the write address and the write data; the offered
+       word's closing flag and tag, ``wr_en`` and the valid registers run on
+       the free clock (plan, Clocks). The ECO's clock buffers serve gated
+       ``trig_clk`` port registers only; others stay on the tree.
+     - dr_cases, overflow and trig_reset; sign-off port skew
+     - passes
+   * - E-3
+     - "A register whose data input a port reaches through buffers" also
+       takes every scan flip-flop, through ``scan_en`` and ``scan_in``.
+     - lesser
+     - The review was also given a rule that port registers are never
+       cloned; that rule was withdrawn before commit, because without the
+       copies 1,158 endpoints missed setup after the tree (-0.820 ns,
+       ``runs/closure-fourth.rst``). For the ECO the plan now defines a port
+       register by its D input and the data ports, with the clock, reset
+       and scan ports left out, as ``flow/eco.tcl`` finds them.
+     - the ECO log lists only ``port_word`` registers (r4)
+     - open
+   * - E-4
+     - A reset asserted close to a clock edge, during a table write, while
+       the registers that drive the table are cleared synchronously.
+     - lesser
+     - Every register that drives a table input is cleared at an edge
+       (``table_pending``, ``trig_op_live``, ``gen_table_rd``) or holds with
+       no reset (``op_addr``, ``op_wdata``, ``op_write``), so no table input
+       changes between edges, and a write needs ``table_pending`` and
+       ``trig_op_live`` both set: a reset that one of them sees an edge later
+       stops the write at the first. Not fixed: an assertion inside the
+       setup and hold window of one of these flip-flops can leave it
+       metastable for a cycle, and the table enable with it (README, Known
+       weaknesses).
+     - none; the reason is given here
+     - open
+   * - E-5
+     - A macro write enable on the write-side gate could load 1 and never
+       0, and the macro would write its last address again every cycle.
+     - lesser
+     - Not a fault of the RTL: ``wr_en`` runs on the free clock and follows
+       ``write_now`` (plan, Clocks).
+     - dr_cases
+     - passes

@@ -348,8 +348,28 @@ Clocks
 clocks only the ring node and its side of the handshake. The two clocks are
 asynchronous. Clock gates (``sg13g2_slgcp_1`` behind ``bc_clock_gate``, test
 enable from ``scan_en``) sit on the pipeline registers of each engine (enable:
-a seed is in the engine) and on the write-side registers of each buffer
-bank (enable: a word is being written).
+a seed is in the engine) and on the port and write registers of each hit
+ingest: ``port_word``, the write address and the write data (enable:
+``hit_L_ready`` or a write). The gate opens whenever ``ready`` is high, with
+or without ``valid``, so no hit port reaches its enable. The valid, header
+and write-enable registers of an ingest run on the free clock.
+
+The macros are clocked ahead of the registers. A read of a 512-word macro
+takes 6.65 to 6.76 ns from clock to output at the slow corner, three
+quarters of the 8.7 ns period, and a read of a 256-word outer macro 5.15 to
+5.57 ns, while every macro input had 1.94 ns or more of setup slack on the
+routed database of run r3. The tree builder gives the macro clock pins trees
+of their own, with no register on them, and clocks them with the latest
+registers. After it, each buffer that drives only macro clock pins (directly
+or through buffers) is fed from a net further up its chain, so that its
+macros are clocked about 0.3 ns before the register mean at slow
+(``CTS_MACRO_ADVANCE``). The stage leaves any buffer that also clocks a
+register. The tap must lie within 200 um of the buffer, so a macro whose
+chain has no such net keeps the builder's latency. Read paths gain what the
+inputs lose. Hold at the macro inputs gains too, and every read had 1.93 ns
+or more of hold slack before the change (r3, routed). The flow's constraints
+leave ``scan_en`` free, so shift paths from and to the registers near the
+macros are repaired for hold with the rest.
 
 Resets
 ------
@@ -487,12 +507,15 @@ clone           registers whose loads (through buffers and inverters) span more
                 is ``reports/cloned_registers.txt``
 cts             a tree for each clock from its west-edge pin: leaves of at
                 most 8 sinks (the Liberty fanout limit), buffers every 200 um
-                along the strip, macro clock pins clustered with the
-                registers; branch buffers moved to the centre of their loads
+                along the strip, macro clock pins clustered on trees of
+                their own; branch buffers moved to the centre of their loads
                 outside macros; each clock net that drives registers and
                 spans more than 150 um of half perimeter cut at its widest
                 gap, a copy of its buffer driving the far group at the same
-                level; clock-pin slew reported at slow, typical and fast
+                level; each buffer that drives only macro clock pins fed
+                from a net up to 200 um away further up its chain, so that its
+                macros are clocked 0.3 ns before the register mean at
+                slow; clock-pin slew reported at slow, typical and fast
 repair          SDC read again with the tree built; slew, setup and hold
                 repaired at slow, typical and fast
 global route    Metal2 to Metal5, no overflow allowed; slew, capacitance
@@ -502,10 +525,14 @@ global route    Metal2 to Metal5, no overflow allowed; slew, capacitance
 detail route    Metal2 to Metal5 on 14 threads; one round of diodes
 eco             extraction, then a clock buffer beside each macro whose
                 clock pins see over 135 ps at typical from a driver over
-                100 um off; each port register clocked over 0.35 ns after
-                the mean moved, in groups of at most 8 nearest neighbours,
-                to a clock buffer of its own fed by one trunk buffer from
-                the net after its gate's first buffer; slew and
+                100 um off; each ``trig_clk`` port register (a register
+                whose D input a data input port reaches through at most 4
+                cells, or that drives a data output port through at most 4)
+                behind a clock gate and clocked over 0.35 ns after the mean
+                moved, in groups of at most 8 nearest neighbours within
+                150 um of half perimeter, to a clock buffer of its own; each
+                8 groups, in the order of x, fed by one trunk buffer from
+                the net after the gate's first buffer; slew and
                 capacitance repair with 10% margins and no repeater weaker
                 than sg13g2_buf_4; a buffer at each driver over its
                 capacitance limit with the diodes on and the slow

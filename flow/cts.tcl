@@ -15,8 +15,9 @@ estimate_parasitics -placement
 # Build the trees of trig_clk and ring_clk
 # The root buffer sits at the clock pins on the west edge. The Liberty
 # fanout limit of 8 binds the tree too, so leaves are clusters of at most 8
-# sinks, and buffers are repeated along the strip. The builder balances the
-# macro clock pins against the registers by its insertion delay.
+# sinks, and buffers are repeated along the strip.
+# The builder balances the macro clock pins against the registers by its
+# insertion delay; the macros are clocked earlier after it.
 clock_tree_synthesis \
   -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) \
@@ -322,6 +323,174 @@ while {[llength $work] > 0} {
 global_connect
 puts [format "Tree: %d clock nets split (%d in series), widest %.0f um half perimeter, limit %.0f um" \
   $splits $series $widest $span_limit]
+
+# Clock the macros ahead of the registers
+# A macro's read binds: clock to output takes 6.65 to 6.76 ns of the 8.7 ns
+# period at the slow corner. The builder clocks the macros with the latest
+# registers, by chains of delay buffers: in r3, 0.21 to 0.73 ns after the
+# register mean at slow (4.285 ns for the inner buffer against 3.580 ns,
+# placement estimate). On r3's routed database the inner buffer's read
+# missed by 0.028 ns and the table's read met by 0.023 ns, while every
+# macro input kept 1.94 ns or more of setup slack and every read 1.93 ns
+# or more of hold slack (runs/closure-fourth.rst). The builder gives the
+# macros trees of their own. Each buffer that drives only macro clock pins,
+# directly or through buffers, later than the register mean less CTS_MACRO_ADVANCE ns
+# at slow is fed instead from a net further up its chain: of the first
+# net that brings its macros to that target and the one below it, the
+# one nearer the target, or else the highest within reach. A
+# tapped net lies within CTS_BUF_DISTANCE of the buffer and has room for
+# one more load under the fanout limit. The buffers that the tap passes
+# by are removed when they are left without a load. The builder's
+# -delay_buffer_derate changed none of these latencies (0.4 and 0.6 gave
+# r3's tree).
+proc slow_arrival {pin} {
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  dict for {clock corners} $arrivals {
+    if {[dict exists $corners slow]} {
+      return [expr {[dict get $corners slow] * 1e9}]
+    }
+  }
+  return ""
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+proc is_tree_buffer {inst} {
+  return [expr {$inst ne "" && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]}]
+}
+# Tell whether a clock net reaches macro clock pins alone, through buffers
+proc drives_only_macros {net} {
+  foreach iterm [net_loads $net] {
+    set inst [$iterm getInst]
+    if {[$inst isBlock]} continue
+    if {![is_tree_buffer $inst]} {
+      return 0
+    }
+    if {![drives_only_macros [[$inst findITerm X] getNet]]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc sta_pin {inst pin} {
+  return [sta::find_pin [[$inst findITerm $pin] getName]]
+}
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [sta_pin $inst [[$iterm getMTerm] getName]]
+    }
+  }
+  return ""
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set register_sum 0.0
+set register_count 0
+set macro_nets [dict create]
+dict for {pin corners} [dict get [::clock_arrival::latencies] trig_clk] {
+  if {![dict exists $corners slow]} continue
+  set inst [sta::sta_to_db_inst [$pin instance]]
+  if {[$inst isBlock]} {
+    set net [[$inst findITerm [get_name [$pin port]]] getNet]
+    set latency [expr {[dict get $corners slow] * 1e9}]
+    if {![dict exists $macro_nets [$net getName]] || [dict get $macro_nets [$net getName]] < $latency} {
+      dict set macro_nets [$net getName] $latency
+    }
+  } else {
+    set register_sum [expr {$register_sum + [dict get $corners slow]}]
+    incr register_count
+  }
+}
+if {$register_count == 0} {
+  stage_error "no trig_clk register latency at the slow corner"
+}
+set register_mean [expr {$register_sum / $register_count * 1e9}]
+set macro_target [expr {$register_mean - $::env(CTS_MACRO_ADVANCE)}]
+set reach [expr {$::env(CTS_BUF_DISTANCE) * $dbu}]
+set taps 0
+set bypassed 0
+dict for {name latency} $macro_nets {
+  set net [$block findNet $name]
+  set buffer [net_driver $net]
+  if {![is_tree_buffer $buffer] || $latency <= $macro_target} {
+    puts [format "Tree: macro clock net %s at %.3f ns (slow), target %.3f ns, left" $name $latency $macro_target]
+    continue
+  }
+  # A register on the same buffer would be clocked early with the macros
+  if {![drives_only_macros $net]} {
+    puts [format "Tree: macro clock net %s at %.3f ns (slow) also clocks registers, left" $name $latency]
+    continue
+  }
+  set input [$buffer findITerm A]
+  set input_arrival [slow_arrival [sta_pin $buffer A]]
+  lassign [$buffer getLocation] bx by
+  set tap ""
+  set predicted $latency
+  set current [$input getNet]
+  set upper [net_driver $current]
+  while {[is_tree_buffer $upper]} {
+    set upper_net [[$upper findITerm A] getNet]
+    set source [net_driver $upper_net]
+    if {$source eq ""} break
+    set source_arrival [slow_arrival [output_pin $source]]
+    if {$source_arrival eq ""} break
+    lassign [$source getLocation] sx sy
+    set distance [expr {abs($sx - $bx) + abs($sy - $by)}]
+    if {$distance <= $reach && [llength [net_loads $upper_net]] < $::env(CTS_CLUSTER_SIZE)} {
+      set estimate [expr {$latency - ($input_arrival - $source_arrival)}]
+      if {$estimate <= $macro_target} {
+        # The first net at or before the target, or the one before it
+        # where that lies nearer the target
+        if {$tap eq "" || $macro_target - $estimate < $predicted - $macro_target} {
+          set tap $upper_net
+          set predicted $estimate
+        }
+        break
+      }
+      set tap $upper_net
+      set predicted $estimate
+    }
+    if {![is_tree_buffer $source]} break
+    set upper $source
+  }
+  if {$tap eq ""} {
+    puts [format "Tree: macro clock net %s at %.3f ns (slow), target %.3f ns, no net within reach" $name $latency $macro_target]
+    continue
+  }
+  set old [$input getNet]
+  $input disconnect
+  $input connect $tap
+  incr taps
+  # Take down the buffers that the tap leaves without a load
+  while {[llength [net_loads $old]] == 0} {
+    set driver [net_driver $old]
+    if {![is_tree_buffer $driver]} break
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+    incr bypassed
+    set old $next
+  }
+  puts [format "Tree: macro clock net %s at %.3f ns (slow), target %.3f ns, fed from %s, about %.3f ns" \
+    $name $latency $macro_target [$tap getName] $predicted]
+}
+puts [format "Tree: %d macro clock buffers fed earlier, %d buffers removed; register mean %.3f ns at slow" \
+  $taps $bypassed $register_mean]
 
 # Legalize the tree buffers
 set_propagated_clock [all_clocks]

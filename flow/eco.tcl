@@ -355,16 +355,17 @@ dict for {feed_name members} $late {
       incr loads
     }
   }
-  # The latest registers first, as many as one trunk buffer can feed
+  # The latest registers first
   set size $::env(CTS_CLUSTER_SIZE)
-  set room [expr {$loads < $size ? $size * $size : 0}]
   set latest [lsort -real -decreasing -index 1 $members]
-  if {[llength $latest] > $room} {
-    puts "ECO: $feed_name carries $loads loads; [expr {[llength $latest] - $room}] late port registers left on their tree"
-    set latest [lrange $latest 0 [expr {$room - 1}]]
-  }
+  set feed_groups {}
   # Each group is the latest register left and its nearest late
-  # neighbours, so that a group buffer's net stays short
+  # neighbours, as long as the group's half perimeter stays within
+  # CTS_LEAF_SPAN, so that a group buffer's net stays short. Without that
+  # bound, r3's last groups took the leftovers: eco_port_clknet_5 joined
+  # six registers at (1,500, 890) um with two clones at (164, 320) um, and
+  # its far pins saw 239 ps at the typical corner.
+  set span [expr {$::env(CTS_LEAF_SPAN) * $dbu}]
   set left $latest
   while {[llength $left] > 0} {
     lassign [[lindex $left 0 0] getLocation] x0 y0
@@ -372,45 +373,92 @@ dict for {feed_name members} $late {
       lassign [[lindex $member 0] getLocation] x y
       list $member [expr {abs($x - $x0) + abs($y - $y0)}]
     }]]
-    set group [lmap entry [lrange $near 0 [expr {$size - 1}]] {lindex $entry 0}]
+    set group {}
+    set rest {}
+    lassign [list $x0 $x0 $y0 $y0] x_min x_max y_min y_max
+    foreach entry $near {
+      set member [lindex $entry 0]
+      lassign [[lindex $member 0] getLocation] x y
+      set x_low [expr {min($x_min, $x)}]
+      set x_high [expr {max($x_max, $x)}]
+      set y_low [expr {min($y_min, $y)}]
+      set y_high [expr {max($y_max, $y)}]
+      if {[llength $group] < $size && $x_high - $x_low + $y_high - $y_low <= $span} {
+        lappend group $member
+        lassign [list $x_low $x_high $y_low $y_high] x_min x_max y_min y_max
+      } else {
+        lappend rest $member
+      }
+    }
+    lappend feed_groups $group
+    set left [lsort -real -decreasing -index 1 $rest]
+  }
+  # The feed net takes one trunk buffer for each eight groups, within its
+  # free fanout; the groups of the least late registers that find no room
+  # stay on their tree
+  set room [expr {max(0, $size - $loads) * $size}]
+  if {[llength $feed_groups] > $room} {
+    set dropped [lrange $feed_groups $room end]
+    set count [tcl::mathop::+ 0 {*}[lmap group $dropped {llength $group}]]
+    puts "ECO: $feed_name carries $loads loads; $count late port registers left on their tree"
+    set feed_groups [lrange $feed_groups 0 [expr {$room - 1}]]
+  }
+  foreach group $feed_groups {
     lappend groups [list $feed_name $group]
-    set left [lmap entry [lrange $near $size end] {lindex $entry 0}]
-    set left [lsort -real -decreasing -index 1 $left]
   }
 }
 set emptied {}
-# One trunk buffer for each feed net, at the centre of its registers, so
-# that one wire leaves the gated tree; a group buffer for each group
-set trunks [dict create]
+# Trunk buffers: the groups of a feed net are taken in the order of their
+# centre's x, eight at a time, and each eight get one trunk buffer at the
+# centre of their registers. So only trunk wires leave the gated tree, and
+# no trunk drives more than the fanout limit: in the first trial of the
+# groups bounded by CTS_LEAF_SPAN, one trunk buffer on r3's routed
+# database would have fed 13 group buffers.
+proc centre_of {members} {
+  set x 0.0
+  set y 0.0
+  foreach member $members {
+    lassign [[lindex $member 0] getLocation] px py
+    set x [expr {$x + $px}]
+    set y [expr {$y + $py}]
+  }
+  return [list [expr {round($x / [llength $members])}] [expr {round($y / [llength $members])}]]
+}
+set by_feed [dict create]
 foreach group $groups {
   lassign $group feed_name members
-  dict lappend trunk_members $feed_name {*}$members
+  dict lappend by_feed $feed_name [list [lindex [centre_of $members] 0] $members]
 }
-if {[info exists trunk_members]} {
-  dict for {feed_name members} $trunk_members {
-    set feed [$block findNet $feed_name]
-    set x 0.0
-    set y 0.0
-    foreach member $members {
-      lassign [[lindex $member 0] getLocation] px py
-      set x [expr {$x + $px}]
-      set y [expr {$y + $py}]
+set trunk_count 0
+set group_trunks {}
+dict for {feed_name entries} $by_feed {
+  set feed [$block findNet $feed_name]
+  set entries [lsort -integer -index 0 $entries]
+  for {set first 0} {$first < [llength $entries]} {incr first $::env(CTS_CLUSTER_SIZE)} {
+    set chunk [lrange $entries $first [expr {$first + $::env(CTS_CLUSTER_SIZE) - 1}]]
+    set chunk_members {}
+    foreach entry $chunk {
+      lappend chunk_members {*}[lindex $entry 1]
     }
-    set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] eco_port_trunkbuf_[dict size $trunks]]
-    set trunk_net [odb::dbNet_create $block eco_port_trunknet_[dict size $trunks]]
+    set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $::env(CTS_ROOT_BUFFER)] eco_port_trunkbuf_$trunk_count]
+    set trunk_net [odb::dbNet_create $block eco_port_trunknet_$trunk_count]
     $trunk_net setSigType CLOCK
     [$trunk findITerm A] connect $feed
     [$trunk findITerm X] connect $trunk_net
-    $trunk setLocation [expr {round($x / [llength $members])}] [expr {round($y / [llength $members])}]
+    $trunk setLocation {*}[centre_of $chunk_members]
     $trunk setPlacementStatus PLACED
     lappend eco_new_cells [$trunk getName]
     lappend eco_rerouted_nets [$feed getName]
-    dict set trunks $feed_name $trunk_net
+    foreach entry $chunk {
+      lappend group_trunks [list $feed_name [lindex $entry 1] $trunk_net]
+    }
+    puts "ECO: trunk buffer [$trunk getName] on $feed_name feeds [llength $chunk] group buffers"
+    incr trunk_count
   }
 }
+set groups $group_trunks
 foreach group $groups {
-  lassign $group feed_name members
-  set feed [dict get $trunks $feed_name]
+  lassign $group feed_name members feed
   set x 0.0
   set y 0.0
   foreach member $members {
