@@ -7,7 +7,10 @@ before the tree; hold is at fast_1p32V_m40C. Area is the placed
 standard-cell area. The rows of r1, r2, r3a, r3b and r3 at sign-off give sign-off's
 figures on the extracted final layout (hold over every corner and mode; r1's
 worst hold miss is at the slow corner). Row r2e1 is the first routed ECO of
-r2, measured by the flow's own extraction and not signed off.
+r2, measured by the flow's own extraction and not signed off. Rows r4a to
+r4c are trials from r3's databases: r4a without the cloning of port
+registers, r4b with the macros clocked early, r4c the ECO's port-register
+groups alone.
 
 =====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================
 run    commit       stage reached   WNS (ns)     TNS (ns)      hold (ns)   overflow  DRC    area (mm2)   record
@@ -45,4 +48,11 @@ r3b    5b338d9/     routed, ECO,    +0.016       n/a           +0.028      0    
                     DRC)
 r3     5b338d9/     routed, ECO,    -0.028       -0.044        +0.008      0         0      1.354        :doc:`signoff`,
        d577d9d      sign-off                                                                             :doc:`closure-third`
+r4a    5b338d9/     tree repair     -1.254       -867.1        +0.037      n/a       n/a    n/a          :doc:`closure-fourth`
+       pre-1dd3e2f
+r4b    5b338d9/     global route    +0.111       0.0           +0.052      0         n/a    n/a          :doc:`closure-fourth`
+       pre-1dd3e2f
+r4c    5b338d9/     ECO groups on   n/a          n/a           n/a         n/a       n/a    n/a          :doc:`closure-fourth`
+       1dd3e2f      r3's routed
+                    database
 =====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================
