@@ -11,12 +11,10 @@ west edge. The die is a strip of |die_w| x |die_h| um with the core inset by
 Every figure in this guide comes from run |run| (RTL |rtl_commit|, flow
 |flow_commit|, routed with the ECO). Each is defined once at the end of
 this document's source, with the file it was read from, so that a later run
-replaces the values in one place. The block is not signed off in run
-|run|. Sign-off passes hold, slew, capacitance, fanout, antennas, DRC and
-LVS, with a worst hold slack of |hold_wns| ns. Two checks are open: setup
-reads |setup_wns| ns on 3 endpoints at the slow corner (macro read
-paths), and 2 clock pins have a slew of 239.38 ps at the typical corner,
-against a limit of 150 ps.
+replaces the values in one place. The block is signed off in run
+|run|, and every sign-off check passes. The worst setup slack is
+|setup_wns| ns at the slow corner, and the worst hold slack is |hold_wns| ns
+at the fast corner.
 
 Outline and layers
 ------------------
@@ -273,14 +271,14 @@ which the sign-off tool installs.
    replace the value.
 
 .. Run: runs/index.rst and README.rst.
-.. |run| replace:: r3
+.. |run| replace:: r4
 .. |rtl_commit| replace:: 5b338d9
-.. |flow_commit| replace:: d577d9d
+.. |flow_commit| replace:: 3a0d4fc
 
 .. Sign-off timing: build/signoff/report.json, figures setup_slack_ns and
    hold_slack_ns, as in README.rst.
-.. |setup_wns| replace:: -0.028
-.. |hold_wns| replace:: +0.008
+.. |setup_wns| replace:: +0.216
+.. |hold_wns| replace:: +0.002
 
 .. Outline and pins: build/flow/final.odb, die and core boxes and the boxes
    of each port's pins (getBTerms, getBPins, getBoxes), grouped by bus.
@@ -309,19 +307,19 @@ which the sign-off tool installs.
 .. Power: build/signoff/report.json, figures power_mw, clock_power_mw,
    sequential_power_mw, combinational_power_mw, macro_power_mw and
    leakage_power_mw; the current is power_mw / 1.20 V.
-.. |power_mw| replace:: 82.81
-.. |current_ma| replace:: 69.0
-.. |power_clock| replace:: 41.92
+.. |power_mw| replace:: 82.57
+.. |current_ma| replace:: 68.8
+.. |power_clock| replace:: 41.71
 .. |power_seq| replace:: 33.49
-.. |power_comb| replace:: 4.54
+.. |power_comb| replace:: 4.51
 .. |power_macro| replace:: 2.85
 .. |power_leak| replace:: 0.02
 
 .. IR drop: build/signoff/ir/VDD.log and VSS.log, "Worstcase IR drop".
-.. |ir_vdd_mv| replace:: 1.00
-.. |ir_vdd_pct| replace:: 0.083%
-.. |ir_vss_mv| replace:: 1.81
-.. |ir_vss_pct| replace:: 0.151%
+.. |ir_vdd_mv| replace:: 1.01
+.. |ir_vdd_pct| replace:: 0.084%
+.. |ir_vss_mv| replace:: 1.80
+.. |ir_vss_pct| replace:: 0.150%
 
 .. Drop along the straps, by hand: TopMetal2 sheet resistance from
    build/signoff/ir/VDD.tcl (::so::ohms); R = sheet x die width / strap
@@ -332,33 +330,33 @@ which the sign-off tool installs.
 .. |rail_ohms| replace:: 1.32
 .. |ir_both_ends_mv| replace:: 11.4
 .. |ir_both_ends_pct| replace:: 0.95%
-.. |ir_one_end_mv| replace:: 46
+.. |ir_one_end_mv| replace:: 45
 .. |ir_one_end_pct| replace:: 3.8%
 
 .. Clock pin capacitance: build/flow/views/blackcap_rms_slow.lib, pin
    capacitance of trig_clk and ring_clk.
-.. |cap_trig_clk| replace:: 0.203
-.. |cap_ring_clk| replace:: 0.233
+.. |cap_trig_clk| replace:: 0.289
+.. |cap_ring_clk| replace:: 0.289
 
 .. Insertion delay: build/signoff/timing/func/CORNER/sta.tsv, rows "sink"
    (one latency for each register); the mean is report.json figure
    clock_arrival_CLOCK_func_CORNER_ns. Port registers: figure port_skew_ns.
    The corner shift is the slow mean less the fast mean of trig_clk.
-.. |trig_slow| replace:: 2.316 / 2.877 / 3.433, 1.117
-.. |trig_typ| replace:: 1.516 / 1.841 / 2.231, 0.715
-.. |trig_fast| replace:: 1.056 / 1.268 / 1.558, 0.502
-.. |ring_slow| replace:: 1.288 / 1.420 / 1.919, 0.631
-.. |ring_typ| replace:: 0.822 / 0.902 / 1.249, 0.427
-.. |ring_fast| replace:: 0.563 / 0.615 / 0.866, 0.303
-.. |port_skew| replace:: 0.496
-.. |trig_corner_shift| replace:: 1.61
+.. |trig_slow| replace:: 2.472 / 3.027 / 3.659, 1.187
+.. |trig_typ| replace:: 1.613 / 1.929 / 2.377, 0.765
+.. |trig_fast| replace:: 1.115 / 1.320 / 1.651, 0.535
+.. |ring_slow| replace:: 1.366 / 1.519 / 2.000, 0.634
+.. |ring_typ| replace:: 0.870 / 0.963 / 1.297, 0.427
+.. |ring_fast| replace:: 0.592 / 0.653 / 0.896, 0.303
+.. |port_skew| replace:: 0.479
+.. |trig_corner_shift| replace:: 1.71
 
 .. Model arcs: build/flow/views/blackcap_rms_CORNER.lib, min_clock_tree_path
    (least of rise and fall) to max_clock_tree_path (largest of rise and fall).
-.. |lib_trig_slow| replace:: 2.012 to 3.128
-.. |lib_trig_fast| replace:: 0.976 to 1.478
-.. |lib_ring_slow| replace:: 0.965 to 1.596
-.. |lib_ring_fast| replace:: 0.479 to 0.782
+.. |lib_trig_slow| replace:: 2.065 to 3.286
+.. |lib_trig_fast| replace:: 1.013 to 1.566
+.. |lib_ring_slow| replace:: 0.986 to 1.650
+.. |lib_ring_fast| replace:: 0.495 to 0.817
 
 .. Scan chains: build/flow/reports/scan_chains.txt, "chain" lines:
    chain_0 is chain 0, chain_1_7 each of chains 1 to 7, chain_8 chain 8.
