@@ -109,5 +109,69 @@ buffer of its own: 8 and 5 in r4c.
 Run r4
 ------
 
-``make signoff`` at commit 3a0d4fc, in a fresh clone with an empty build
-folder, started at 03:47 UTC.
+``make signoff`` at commit 3a0d4fc, in a fresh clone of the repository
+with an empty build folder, started once at 03:47 UTC and ended at 06:18
+UTC with exit status 0: SIGNOFF PASS, and the project's own checks pass
+(``runs/signoff.rst``). Every stage ran from the empty folder; nothing was
+stopped or started again.
+
+==============================  ==================  ====================
+stage                           time                result
+==============================  ==================  ====================
+synthesis to detailed place     6.8 min             65,416 cells
+clone                           2.2 min             148 registers, 387
+                                                    copies; -1.166 to
+                                                    -0.015 ns
+tree                            1.6 min             3 macro clock buffers
+                                                    fed earlier, 10
+                                                    removed
+tree repair                     2.6 min             -0.271 ns, TNS -0.3 ns;
+                                                    hold +0.047 ns, 831
+                                                    hold buffers
+global route                    8.0 min             +0.111 ns after repair,
+                                                    hold +0.052 ns; no
+                                                    overflow
+detailed route                  25.1 min            0 markers
+ECO extraction                  3.7 min             +0.081 ns, hold -0.000
+                                                    ns before the ECO
+ECO                             22.8 min            59 cells added, 67 nets
+                                                    routed again; 14 port
+                                                    clock buffers, 3 trunk
+                                                    buffers, 30 capacitance
+                                                    buffers; no antenna
+finish, views, stage report     14.5 min            flow's final timing
+                                                    +0.216 ns, hold +0.050
+                                                    ns (slow), +0.002 ns
+                                                    (fast)
+``signoff``                     60 min              SIGNOFF PASS, 29 checks
+own checks                      3 min               6 of 6
+==============================  ==================  ====================
+
+The ECO's trunk buffers: 8 and 5 group buffers on the outer ingest's gated
+clock, and 1 on engine 1's, for the last flip-flop of scan chain 2, which
+drives ``scan_out[2]``. No macro clock buffer was needed: the macros'
+clock pins saw 0.09 to 0.10 ns at typical.
+
+Sign-off against r3:
+
+==============================  ======================  ======================
+figure                          r3                      r4
+==============================  ======================  ======================
+setup (func, slow)              -0.028 ns, 3 endpoints  +0.216 ns
+hold (fast)                     +0.008 ns               +0.002 ns
+clock slew (typical)            239.38 ps on 2 pins     85.6 ps
+port skew                       0.496 ns                0.479 ns
+inner buffer's read             -0.028 ns               +0.216 ns
+middle buffer's read            +0.303 ns               +0.447 ns
+table's read                    -0.012 ns               +0.665 ns
+final cells, area               75,908, 1.354 mm2       75,664, 1.349 mm2
+routed wire                     6.79 m                  6.79 m
+power at the workload           82.81 mW                82.57 mW
+==============================  ======================  ======================
+
+The inner buffer's read gains 0.24 ns at sign-off, less than the 0.84 ns
+by which its clock moved at the tree stage: the capture registers' own
+latency and the wire differ from the estimate, and the ECO again buffered
+three of its read-data pins for capacitance (``B_DOUT[3:5]``). The hold
+margin at fast is thin (+0.002 ns at sign-off, +0.002 ns in the flow's own
+final timing).

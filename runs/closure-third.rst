@@ -302,7 +302,7 @@ capacitance (ten macro outputs among them, and ``ring_out_data[1,3,4,5,7]``);
 no net left without a route; antenna nets 40, 3, then 0; 1,043 s. Final:
 75,908 standard cells, 1,354,379 um2, 121,999 fill cells.
 
-Its sign-off is recorded in ``runs/signoff.rst``. Two checks fail:
+Its sign-off is recorded in ``runs/signoff-r3.rst``. Two checks fail:
 
 - ``slack``: setup -0.028 ns at slow in the func mode, 3 of 18,928
   endpoints, -0.044 ns in all. The worst is the inner buffer's read,

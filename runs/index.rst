@@ -4,7 +4,7 @@ Runs
 One row for each flow run that decided something. Setup figures are at
 slow_1p08V_125C with 5% derates and 0.26 ns uncertainty, with ideal clocks
 before the tree; hold is at fast_1p32V_m40C. Area is the placed
-standard-cell area. The rows of r1, r2, r3a, r3b and r3 at sign-off give sign-off's
+standard-cell area. The rows of r1, r2, r3a, r3b, r3 and r4 at sign-off give sign-off's
 figures on the extracted final layout (hold over every corner and mode; r1's
 worst hold miss is at the slow corner). Row r2e1 is the first routed ECO of
 r2, measured by the flow's own extraction and not signed off. Rows r4a to
@@ -46,7 +46,7 @@ r3a    5b338d9/     routed, ECO,    +0.007       n/a           +0.014      0    
 r3b    5b338d9/     routed, ECO,    +0.016       n/a           +0.028      0         n/a    n/a          :doc:`closure-third`
        86c2d95      sign-off (no
                     DRC)
-r3     5b338d9/     routed, ECO,    -0.028       -0.044        +0.008      0         0      1.354        :doc:`signoff`,
+r3     5b338d9/     routed, ECO,    -0.028       -0.044        +0.008      0         0      1.354        :doc:`signoff-r3`,
        d577d9d      sign-off                                                                             :doc:`closure-third`
 r4a    5b338d9/     tree repair     -1.254       -867.1        +0.037      n/a       n/a    n/a          :doc:`closure-fourth`
        pre-1dd3e2f
@@ -55,4 +55,8 @@ r4b    5b338d9/     global route    +0.111       0.0           +0.052      0    
 r4c    5b338d9/     ECO groups on   n/a          n/a           n/a         n/a       n/a    n/a          :doc:`closure-fourth`
        1dd3e2f      r3's routed
                     database
+r4     5b338d9/     global route    +0.111       0.0           +0.052      0         n/a    n/a          :doc:`closure-fourth`
+       3a0d4fc
+r4     5b338d9/     routed, ECO,    +0.216       0.0           +0.002      0         0      1.349        :doc:`signoff`,
+       3a0d4fc      sign-off                                                                             :doc:`closure-fourth`
 =====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================
