@@ -261,7 +261,10 @@ file in ``build/flow``             content
 
 The models are written with propagated clocks and the extracted parasitics
 of their corner, and each corner in a session of its own. No typical model
-is written. The shift mode constraints are ``flow/blackcap_rms_shift.sdc``.
+is written. Each model carries its own corner's delays: in run |run| the
+clock-to-output arc of ``dec_valid`` (rise, least input slew and load)
+reads |arc_dec_slow| ns in the slow model and |arc_dec_fast| ns in the fast
+one. The shift mode constraints are ``flow/blackcap_rms_shift.sdc``.
 The mode files take the mean clock arrival from ``/opt/signoff/sdc.tcl``,
 which the sign-off tool installs.
 
@@ -357,6 +360,11 @@ which the sign-off tool installs.
 .. |lib_trig_fast| replace:: 1.013 to 1.566
 .. |lib_ring_slow| replace:: 0.986 to 1.650
 .. |lib_ring_fast| replace:: 0.495 to 0.817
+
+.. Clock-to-output arc: build/flow/views/blackcap_rms_CORNER.lib, pin
+   dec_valid, first value of its first cell_rise table.
+.. |arc_dec_slow| replace:: 4.373
+.. |arc_dec_fast| replace:: 1.843
 
 .. Scan chains: build/flow/reports/scan_chains.txt, "chain" lines:
    chain_0 is chain 0, chain_1_7 each of chains 1 to 7, chain_8 chain 8.
