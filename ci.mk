@@ -7,8 +7,8 @@ CASES_CHECK := build/cases_check
 .PHONY: signoff signoff-own check-final
 
 # Run the README's test command
-ci: model-test cases-check bench-full lost-latency xcheck scan-capture flow-ci ready-path early
-	@echo "ci: 9 passed, 0 failed"
+ci: model-test cases-check bench-full lost-latency xcheck scan-capture unit-equiv flow-ci ready-path early
+	@echo "ci: 10 passed, 0 failed"
 
 # Test the reference model
 model-test:
@@ -114,3 +114,15 @@ lost-latency:
 	done; \
 	echo "lost-latency: $$failed of $(words $(LOST_LATENCY_CASES)) cases failed"; \
 	[ $$failed -eq 0 ]
+
+# Compare each unit changed since release 1.0 with its release version at its
+# ports, on the bench's runs and on random traffic at saturated pacing
+.PHONY: unit-equiv
+unit-equiv:
+	sh tests/run_unit_equiv.sh
+
+# Measure the load rate of each register bank at the workload and at
+# saturated pacing (the reason for each clock gate)
+.PHONY: load-rates
+load-rates:
+	sh tests/run_load_rates.sh

@@ -9,7 +9,10 @@ selection (rows A to C). A third review covered the change that checks first wor
 from registered header fields (commit ebb5787); its one fault, row D, is
 older than that change and is fixed in event control. A fourth review covered
 the tree stage's early macro clocks and the ECO's bounded port-register
-groups (rows E-1 to E-5, against the requirements and the plan alone). Rows M-1 to M-4 are the mutants that survived the
+groups (rows E-1 to E-5, against the requirements and the plan alone). A
+fifth review read the plan of release 1.1 (clock gating in the RTL, a
+designed clock distribution, closure and hand-off) against the requirements
+and release 1.0's records (rows PR-1 to PR-5). Rows M-1 to M-4 are the mutants that survived the
 bench in the sign-off run of r1, with the test that now fails on each, or
 the reason why no port can show it. They change neither the design nor the
 mutant draw.
@@ -359,3 +362,59 @@ exist yet or has not passed.
        ``write_now`` (plan, Clocks).
      - dr_cases
      - passes
+   * - PR-1
+     - A gate on the issuing ranges enabled by ``copy_now`` alone misses the
+       range that loads one cycle after the copy, for a middle hit counted
+       late (``late_count & counted_entry[i]``). The range stays stale and
+       the last middle hit is paired with the wrong inner hits.
+     - serious
+     - Each gate's enable is the condition under which its bank loads in
+       the RTL of release 1.0, read from that bank's ``always_ff`` code. A
+       check shows each changed unit equal at its ports to its 1.0 version,
+       cycle by cycle, on the bench's cases and on random traffic at
+       saturated pacing.
+     - ``make unit-equiv``; the bench
+     - open
+   * - PR-2
+     - One ``sg13g2_slgcp_1``, the kit's only gate, driving a 12-bit word
+       sees about 190 ps of slew at typical, against the limit of 150 ps.
+       The 20% power target also rested on the position words and issuing
+       ranges alone, estimated at 15 to 17 mW of the 16.6 mW needed.
+     - serious
+     - A gate drives about six flip-flops, never more than the fanout limit
+       of 8. A saving table for each bank, from the power of release 1.0 at
+       the workload, is summed past the target and sets which banks are
+       gated.
+     - ``runs/power-baseline.rst``; sign-off clock slew
+     - open
+   * - PR-3
+     - Gated registers copied by the clone stage lie up to 1.9 mm from
+       their gate (the outer ingest's port registers). Removing the ECO's
+       clock buffers would then push port skew past 0.5 ns.
+     - serious
+     - The clone stage copies the gate with each copy group, on the same
+       enable and test-enable nets, named without '/'. Repair clones no
+       gate. The tree stage reports each gate's register span.
+     - tree stage report; sign-off port skew
+     - open
+   * - PR-4
+     - Views committed and compared by ``[[rebuilt]]`` cannot come from the
+       clean release build itself, since that build starts after the
+       commit.
+     - lesser
+     - The order is: the closing build, then the commit of ``views/``, then
+       one ``make signoff`` from a clean checkout at that commit. Two builds
+       of one commit are first shown to write the same LEF and SDC.
+     - the comparison record in ``runs/``; sign-off ``rebuilt``
+     - open
+   * - PR-5
+     - Power, hold margin, latency spread and "no clock cell after
+       routing" could not be measured as stated.
+     - lesser
+     - ``power_mw`` (at most 66.0 mW) and ``hold_slack_ns`` (at least
+       0.010 ns) are goals in ``signoff/blackcap_rms.toml``. Own scripts
+       measure the latency spread over the ``trig_clk`` register clock pins
+       and list the clock-net cells of the routed and final databases.
+     - sign-off goals; ``scripts/clock_latency_spread.tcl``,
+       ``scripts/clock_net_cells.tcl``
+     - open
