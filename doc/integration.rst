@@ -252,7 +252,8 @@ file in ``build/flow``             content
 ``final.def``                      the same layout as DEF
 ``views/blackcap_rms.lef``         abstract: pins, supply straps, every layer obstructed
 ``views/blackcap_rms.v``           netlist without fill cells
-``views/blackcap_rms.sdc``         func mode constraints as read by OpenROAD
+``views/blackcap_rms_func.sdc``    func mode constraints as OpenROAD writes them
+``views/blackcap_rms_shift.sdc``   shift mode constraints as OpenROAD writes them
 ``views/blackcap_rms_slow.lib``    timing model at slow_1p08V_125C, func mode
 ``views/blackcap_rms_fast.lib``    timing model at fast_1p32V_m40C, func mode
 ``views/blackcap_rms_slow.spef``   extracted parasitics, capacitance x1.12
@@ -264,9 +265,14 @@ of their corner, and each corner in a session of its own. No typical model
 is written. Each model carries its own corner's delays: in run |run| the
 clock-to-output arc of ``dec_valid`` (rise, least input slew and load)
 reads |arc_dec_slow| ns in the slow model and |arc_dec_fast| ns in the fast
-one. The shift mode constraints are ``flow/blackcap_rms_shift.sdc``.
-The mode files take the mean clock arrival from ``/opt/signoff/sdc.tcl``,
-which the sign-off tool installs.
+one. Each mode's constraints are written out by OpenROAD after it reads
+the mode's source file (``flow/blackcap_rms_func.sdc``,
+``flow/blackcap_rms_shift.sdc``), so the written files name their
+reference registers and source no other file. The source files take the
+mean clock arrival from ``/opt/signoff/sdc.tcl``, which the sign-off tool
+installs. ``make check-views`` reads the views with the slow and fast SPEF
+in fresh sessions and fails if a net that carries wire has no parasitics
+(``runs/handoff-views.rst``).
 
 .. Figures of the run named by |run|, each with its source. Paths are
    relative to the repository; build/signoff stands for

@@ -452,10 +452,11 @@ estimate_parasitics -placement
 
 # Repair setup on the changed nets
 # The clones add loads to their originals' input nets, which repair_design
-# splits with small buffers, so setup is repaired as at placement.
+# splits with small buffers, so setup is repaired as at placement. Repair
+# clones no gate here or later, so that no clock gate is copied by it.
 set slack [worst_slack -corner slow -max]
 if {$slack >= -$::env(REPAIR_TIMING_MAX_MISS)} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning \
     -repair_tns $::env(REPAIR_TNS_PERCENT) -max_passes $::env(REPAIR_MAX_PASSES)
 } else {
   puts [format "Clone: repair_timing skipped, WNS %.3f ns is beyond %.2f ns" $slack $::env(REPAIR_TIMING_MAX_MISS)]

@@ -10,6 +10,30 @@ set block [ord::get_db_block]
 set reports $build_dir/reports
 file mkdir $reports
 
+# Rename the tree builder's cells and nets whose names hold a '/'
+# The builder names its buffers and nets after the clock net, with the
+# '/' escaped (clkbuf_0_u_ingest_outer\/gated_clk), and a clock gate that
+# it clones after the gate (clone_1_u_ingest_outer/u_clock_gate/u_cell).
+# Timing runs that read the hand-off netlist with its SPEF left release
+# 1.0's cloned gates without parasitics, so every '/' becomes '_'.
+set renamed 0
+foreach {kind objects} [list Inst [$block getInsts] Net [$block getNets]] {
+  foreach object $objects {
+    set name [$object getName]
+    if {![regexp {^(clkbuf|clknet|clone|clonenet)_} $name] || [string first / $name] < 0} continue
+    set plain [string map [list "\\/" _ / _] $name]
+    set unique $plain
+    set suffix 0
+    while {[$block find$kind $unique] ne "NULL"} {
+      incr suffix
+      set unique ${plain}_$suffix
+    }
+    $object rename $unique
+    incr renamed
+  }
+}
+puts "Repair: $renamed cells and nets of the tree builder renamed without '/'"
+
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 set_propagated_clock [all_clocks]
@@ -24,10 +48,11 @@ estimate_parasitics -placement
 
 # Repair setup at both corners
 # As at placement, repair is skipped when the worst path misses by more
-# than a few gate delays; the RTL has to close such paths.
+# than a few gate delays; the RTL has to close such paths. Repair clones
+# no gate, so that no clock gate is copied by it.
 set slack [worst_slack -corner slow -max]
 if {$slack >= -$::env(REPAIR_TIMING_MAX_MISS)} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) \
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning \
     -repair_tns $::env(REPAIR_TNS_PERCENT) -max_passes $::env(REPAIR_MAX_PASSES) -verbose
   estimate_parasitics -placement
 } else {

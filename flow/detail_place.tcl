@@ -27,7 +27,7 @@ estimate_parasitics -placement
 set repaired_slack [worst_slack -corner slow -max]
 puts [format "Placed: setup WNS %.3f ns after repair_design" $repaired_slack]
 if {$repaired_slack >= -$::env(REPAIR_TIMING_MAX_MISS)} {
-  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -max_passes 200
+  repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_gate_cloning -repair_tns 100 -max_passes 200
 } else {
   puts [format "Placed: repair_timing skipped, WNS %.3f ns is beyond %.2f ns" $repaired_slack $::env(REPAIR_TIMING_MAX_MISS)]
 }

@@ -535,7 +535,8 @@ if {$fix_electrical} {
   unset_dont_use $weak
 }
 if {$fix_setup} {
-  repair_timing -setup -setup_margin 0.0 -repair_tns $::env(REPAIR_TNS_PERCENT) -max_passes $::env(REPAIR_MAX_PASSES)
+  repair_timing -setup -setup_margin 0.0 -skip_gate_cloning \
+    -repair_tns $::env(REPAIR_TNS_PERCENT) -max_passes $::env(REPAIR_MAX_PASSES)
 }
 if {$fix_hold} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)

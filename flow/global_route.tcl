@@ -52,13 +52,14 @@ route_timing "before repair" $reports/grt_electrical_before.rpt
 # The wire model tracks sign-off's extraction at each corner
 # (flow/wire_model.tcl), so slew, capacitance, setup and hold are repaired
 # here with margins, and detailed routing starts from a met design. Hold
-# is repaired at every loaded corner: slow, typical and fast.
+# is repaired at every loaded corner: slow, typical and fast. Repair
+# clones no gate, as in every stage after placement.
 if {$::env(GRT_REPAIR)} {
   global_route -start_incremental
   repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
   set slack [worst_slack -corner slow -max]
   if {$slack < $::env(GRT_SETUP_MARGIN) && $slack >= -$::env(REPAIR_TIMING_MAX_MISS)} {
-    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) \
+    repair_timing -setup -setup_margin $::env(GRT_SETUP_MARGIN) -skip_gate_cloning \
       -repair_tns $::env(REPAIR_TNS_PERCENT) -max_passes $::env(REPAIR_MAX_PASSES)
   }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

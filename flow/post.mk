@@ -160,25 +160,38 @@ define finish_stage
   klayout -zz -r $(FLOW_DIR)/routed_image.py -rd gds=$(FLOW_BUILD)/final.gds -rd out=$(FLOW_BUILD)/routed.png
 endef
 
-# Write the hand-off views, one session for each corner
+# Write the hand-off views, one session for each view
 define views_stage
-@$(STAGE) views_common $(VIEWS)/$(DESIGN_NAME).lef \
+@$(STAGE) views_abstract $(VIEWS)/$(DESIGN_NAME).lef \
   "$(FLOW_BUILD)/final.odb $(FLOW_DIR)/views.tcl $(POST_COMMON)" "$(POST_THREAD_SETTING)" \
-  env VIEW_CORNER=common $(POST_OPENROAD) $(FLOW_DIR)/views.tcl
+  env VIEW=abstract $(POST_OPENROAD) $(FLOW_DIR)/views.tcl
+@$(STAGE) views_func $(VIEWS)/$(DESIGN_NAME)_func.sdc \
+  "$(FLOW_BUILD)/final.odb $(FLOW_DIR)/views.tcl $(POST_COMMON)" "$(POST_THREAD_SETTING)" \
+  env VIEW=func $(POST_OPENROAD) $(FLOW_DIR)/views.tcl
+@$(STAGE) views_shift $(VIEWS)/$(DESIGN_NAME)_shift.sdc \
+  "$(FLOW_BUILD)/final.odb $(FLOW_DIR)/views.tcl $(POST_COMMON) $(FLOW_DIR)/blackcap_rms_shift.sdc" "$(POST_THREAD_SETTING)" \
+  env VIEW=shift $(POST_OPENROAD) $(FLOW_DIR)/views.tcl
 @$(STAGE) views_slow $(VIEWS)/$(DESIGN_NAME)_slow.lib \
   "$(FLOW_BUILD)/final.odb $(FLOW_DIR)/views.tcl $(POST_COMMON) $(RCX_RULES)" "$(POST_THREAD_SETTING)" \
-  env VIEW_CORNER=slow $(POST_OPENROAD) $(FLOW_DIR)/views.tcl
+  env VIEW=slow $(POST_OPENROAD) $(FLOW_DIR)/views.tcl
 @$(STAGE) views_fast $(VIEWS)/$(DESIGN_NAME)_fast.lib \
   "$(FLOW_BUILD)/final.odb $(FLOW_DIR)/views.tcl $(POST_COMMON) $(RCX_RULES)" "$(POST_THREAD_SETTING)" \
-  env VIEW_CORNER=fast $(POST_OPENROAD) $(FLOW_DIR)/views.tcl
+  env VIEW=fast $(POST_OPENROAD) $(FLOW_DIR)/views.tcl
 endef
+
+# Count the nets with wire that the views' SPEF leaves without parasitics,
+# read with the views' netlist and with the final database
+.PHONY: check-views
+check-views:
+	CHECK_SOURCE=netlist VIEWS_DIR=$(VIEWS) $(POST_OPENROAD) $(PROJECT_DIR)/scripts/check_view_parasitics.tcl
+	CHECK_SOURCE=database VIEWS_DIR=$(VIEWS) $(POST_OPENROAD) $(PROJECT_DIR)/scripts/check_view_parasitics.tcl
 
 # Report the engine pipeline stage by stage
 define stages_stage
 @$(STAGE) stages $(FLOW_BUILD)/reports/engine_stages.txt \
   "$(FLOW_BUILD)/final.odb $(FLOW_DIR)/per_stage.tcl $(POST_COMMON) $(RCX_RULES)" "$(POST_THREAD_SETTING)" \
   $(POST_OPENROAD) $(FLOW_DIR)/per_stage.tcl
-@cat $(FLOW_BUILD)/reports/engine_stages.txt | sed -n '1,14p'
+@cat $(FLOW_BUILD)/reports/engine_stages.txt | sed -n '1,16p'
 endef
 
 clone: place
@@ -230,7 +243,7 @@ define cloned_registers_stage
   "$(FLOW_BUILD)/final.odb $(PROJECT_DIR)/scripts/cloned_registers.tcl $(POST_COMMON) $(CLONED_REGISTERS_SPEF)" \
   "$(call settings,CLONED_REGISTERS_DB CLONED_REGISTERS_SPEF)" \
   $(POST_OPENROAD) $(PROJECT_DIR)/scripts/cloned_registers.tcl
-@sed -n '1,6p' $(FLOW_BUILD)/reports/cloned_registers_final.txt
+@sed -n '1,8p' $(FLOW_BUILD)/reports/cloned_registers_final.txt
 endef
 
 cloned-registers: finish

@@ -1,16 +1,17 @@
 # Hand-off views
 
-# VIEW_CORNER=common writes the abstract LEF, the netlist and the SDC.
-# VIEW_CORNER=slow or fast writes that corner's SPEF and Liberty model in a
-# session that holds only that corner: with both loaded, the fast model
-# takes the slow clock-to-output.
+# Each view is written in a session of its own. VIEW=abstract writes the
+# abstract LEF and the netlist, VIEW=func or shift that mode's constraints
+# as OpenROAD reads them, and VIEW=slow or fast that corner's SPEF and
+# Liberty model in a session that holds only that corner: with both
+# loaded, the fast model takes the slow clock-to-output.
 
 source [file join [file dirname [info script]] load.tcl]
 set views_dir $build_dir/views
 set reports $build_dir/reports
 file mkdir $views_dir $reports
 set design blackcap_rms
-set corner $::env(VIEW_CORNER)
+set view $::env(VIEW)
 set ::clock_tree_built 1
 
 # Read the functional constraints and hold back the driving cells
@@ -29,15 +30,27 @@ proc read_functional_sdc {} {
   rename ::views_set_driving_cell ::set_driving_cell
 }
 
-# Write the abstract, the netlist and the constraints
-if {$corner eq "common"} {
+# Write the abstract and the netlist
+if {$view eq "abstract"} {
   read_libraries
   read_db $build_dir/final.odb
   write_abstract_lef -bloat_occupied_layers $views_dir/$design.lef
   write_verilog -remove_cells $::env(FILL_CELLS) $views_dir/$design.v
-  read_sdc $flow_dir/blackcap_rms_func.sdc
-  write_sdc -no_timestamp -digits 4 $views_dir/$design.sdc
-  puts "Views: wrote $design.lef, $design.v and $design.sdc in $views_dir"
+  puts "Views: wrote $design.lef and $design.v in $views_dir"
+  exit
+}
+
+# Write a mode's constraints as read
+# The mode files source the sign-off tool's helper, which counts the port
+# budgets from the register nearest the mean clock arrival. The written
+# file names that register and needs no helper. No parasitics are read,
+# so the register depends on the netlist alone.
+if {$view in {func shift}} {
+  read_libraries
+  read_db $build_dir/final.odb
+  read_sdc $flow_dir/blackcap_rms_$view.sdc
+  write_sdc -no_timestamp -digits 4 $views_dir/${design}_$view.sdc
+  puts "Views: wrote ${design}_$view.sdc in $views_dir"
   exit
 }
 
@@ -45,6 +58,7 @@ if {$corner eq "common"} {
 set libraries [dict create \
   slow [list $platform_dir/lib/sg13g2_stdcell_slow_1p08V_125C.lib slow_1p08V_125C] \
   fast [list $platform_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib fast_1p32V_m55C]]
+set corner $view
 lassign [dict get $libraries $corner] cell_library sram_suffix
 read_lef $platform_dir/lef/sg13g2_tech.lef
 read_lef $platform_dir/lef/sg13g2_stdcell.lef
