@@ -359,6 +359,7 @@ estimate_parasitics -placement
 # centre; each other group gets a clone at its centre.
 set report {}
 set cloned 0
+set clones {}
 foreach candidate $candidates {
   lassign $candidate inst output loads inverted buffers nets span clusters
   set name [$inst getName]
@@ -421,6 +422,7 @@ foreach candidate $candidates {
       $holder setLocation [lindex $centre 0] [lindex $centre 1]
       $holder setPlacementStatus PLACED
       incr cloned
+      lappend clones $holder
     }
     buffer_loads $net [lmap iterm $members {expr {[info exists inverted_load($iterm)] ? [continue] : $iterm}}] 0
     buffer_loads $net [lmap iterm $members {expr {[info exists inverted_load($iterm)] ? $iterm : [continue]}}] 1
@@ -441,6 +443,75 @@ foreach cell $polarity_inverters {
   }
 }
 puts "Clone: $cloned clones added, $removed buffers and inverters of the old trees removed, $tree_buffers cells in the new trees, $feed_buffers input buffers"
+
+# Give the copies of gated registers their own gate
+# A copy of a gated register would otherwise take its clock from the
+# original's gate: in release 1.0 one gate of the outer ingest clocked port
+# registers at (1,500, 890) um and their copies at (164, 320) um, and only
+# clock buffers that the routed ECO added kept them within the port skew.
+# The copies on one gate are grouped by location, at most CLONE_GATE_SINKS
+# to a group within CTS_LEAF_SPAN um of half perimeter. Each group gets a
+# copy of the gate at its centre, on the gate's clock, enable and test
+# enable nets, so that the copies load in the same cycles as the original.
+proc gate_of {inst} {
+  set clock_net [[$inst findITerm CLK] getNet]
+  if {$clock_net eq "NULL"} {
+    return ""
+  }
+  set driver [$clock_net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set gate [$driver getInst]
+  if {![string match sg13g2_slgcp_* [[$gate getMaster] getName]]} {
+    return ""
+  }
+  return $gate
+}
+
+proc gate_group_fits {group} {
+  global dbu
+  set xs [lmap point $group {lindex $point 1}]
+  set ys [lmap point $group {lindex $point 2}]
+  set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  return [expr {[llength $group] <= $::env(CLONE_GATE_SINKS) && $span <= $::env(CTS_LEAF_SPAN) * $dbu}]
+}
+
+set gate_copies 0
+set gated_copies 0
+set copies_by_gate [dict create]
+foreach clone $clones {
+  set gate [gate_of $clone]
+  if {$gate eq ""} continue
+  dict lappend copies_by_gate [$gate getName] $clone
+  incr gated_copies
+}
+set gate_report {}
+foreach gate_name [lsort [dict keys $copies_by_gate]] {
+  set gate [$block findInst $gate_name]
+  set points [lmap clone [dict get $copies_by_gate $gate_name] {concat [list $clone] [$clone getLocation]}]
+  foreach group [split_points $points gate_group_fits] {
+    lassign $group centre members
+    incr gate_copies
+    set copy [odb::dbInst_create $block [$gate getMaster] "clone_gate_$gate_copies"]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "clone_gate_net_$gate_copies"]
+    [$copy findITerm GCLK] connect $net
+    foreach clone $members {
+      set clock_pin [$clone findITerm CLK]
+      $clock_pin disconnect
+      $clock_pin connect $net
+    }
+    $copy setLocation [lindex $centre 0] [lindex $centre 1]
+    $copy setPlacementStatus PLACED
+    lassign $centre cx cy
+    lappend gate_report [format "gate copy clone_gate_%d of %s at (%.1f, %.1f) um: %s" $gate_copies $gate_name \
+      [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}] [join [lsort [lmap clone $members {$clone getName}]] " "]]
+  }
+}
+puts "Clone: $gated_copies copies of gated registers, $gate_copies gate copies"
 
 # Buffer the split nets and legalize
 # Gain buffering stops with EST-0104 on a placed netlist, and would rebuild
@@ -487,6 +558,10 @@ puts $file "Registers cloned by location at the placed stage"
 puts $file [format "Span limit %.0f um, loads %d to clone for span, %d to clone for count, at most %d copies, %d loads a copy" \
   $::env(CLONE_SPAN_UM) $min_loads $max_loads $max_copies $max_loads]
 puts $file [format "%d registers, %d clones" [llength $report] $cloned]
+puts $file [format "%d copies of gated registers on %d gate copies" $gated_copies $gate_copies]
+foreach line $gate_report {
+  puts $file $line
+}
 set deepest 0
 foreach entry $report {
   lassign $entry name pin_name count span holders
