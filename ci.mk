@@ -126,3 +126,58 @@ unit-equiv:
 .PHONY: load-rates
 load-rates:
 	sh tests/run_load_rates.sh
+
+# Power, clock-cell and latency reports of the final build
+# They read what 'signoff run' writes under build/signoff/blackcap_rms
+# (its copy of the final database, the workload activity, the port loads
+# of its power session and the extracted SPEF), so they run after it.
+POWER_VCD_DIR := build/power_vcd
+POWER_VCD := $(POWER_VCD_DIR)/workload.vcd
+POWER_VCD_MODELS = $(LOST_LATENCY_MODELS)
+CLOCK_CELLS_ROUTED := $(FLOW_BUILD)/reports/clock_cells_7_2_detail_route.txt
+CLOCK_CELLS_FINAL := $(FLOW_BUILD)/reports/clock_cells_final.txt
+CLOCK_LATENCY_SPREAD_LIMIT ?= 1.18
+
+.PHONY: workload-vcd power-breakdown clock-latency clock-cells
+
+# Run the workload on the RTL with a waveform of the block
+# The dump module is bound into the top level, so the bench stays as it is.
+# Verilator leaves out wide vectors unless its trace limits are raised.
+workload-vcd:
+	rm -rf $(POWER_VCD_DIR)
+	mkdir -p $(POWER_VCD_DIR)
+	printf 'module workload_dump;\n  initial begin\n    $$dumpfile("%s");\n    $$dumpvars(0, blackcap_rms);\n  end\nendmodule\nbind blackcap_rms workload_dump u_workload_dump();\n' \
+	  $(POWER_VCD) > $(POWER_VCD_DIR)/workload_dump.sv
+	@echo "workload-vcd: building the bench with Verilator in $(POWER_VCD_DIR)"
+	@files=$$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') \
+	  || { echo "workload-vcd: cannot read the file list in design.json"; exit 1; }; \
+	verilator --binary --timing --trace --trace-max-width 8192 --trace-max-array 4096 \
+	    --timescale 1ns/1ps -Wno-fatal -DFUNCTIONAL --x-initial unique --x-assign unique \
+	    --top-module bc_tb -Mdir $(POWER_VCD_DIR)/obj -j 4 \
+	    $(POWER_VCD_MODELS) $$files tb/bc_tb.sv $(POWER_VCD_DIR)/workload_dump.sv \
+	    >$(POWER_VCD_DIR)/build.log 2>&1 \
+	  || { echo "workload-vcd: the build failed (see $(POWER_VCD_DIR)/build.log)"; exit 1; }
+	@echo "workload-vcd: running the workload at 8.7 ns"
+	@$(POWER_VCD_DIR)/obj/Vbc_tb +verilator+seed+1 +test=workload +pace=paced +period_ns=8.7 \
+	    >$(POWER_VCD_DIR)/run.log 2>&1 \
+	  && [ "$$(grep -v '^- ' $(POWER_VCD_DIR)/run.log | tail -n 1)" = "BENCH PASS" ] \
+	  || { echo "workload-vcd: the workload failed (see $(POWER_VCD_DIR)/run.log)"; exit 1; }
+	@grep "^FIGURE cycles" $(POWER_VCD_DIR)/run.log | sed "s/^/workload-vcd: /"
+
+# Power by group, unit and register bank at typical, with the gating table
+power-breakdown: workload-vcd
+	POWER_VCD=$(CURDIR)/$(POWER_VCD) $(OPENROAD) $(CURDIR)/scripts/power_breakdown.tcl
+
+# Register clock latency of trig_clk at slow, held below the spread limit
+clock-latency:
+	LATENCY_SPREAD_LIMIT_NS=$(CLOCK_LATENCY_SPREAD_LIMIT) $(OPENROAD) $(CURDIR)/scripts/clock_latency_spread.tcl
+
+# Show that the routed ECO adds no clock cell
+clock-cells:
+	CLOCK_CELLS_DB=$(FLOW_BUILD)/7_2_detail_route.odb CLOCK_CELLS_REPORT=$(CLOCK_CELLS_ROUTED) \
+	  $(OPENROAD) $(CURDIR)/scripts/clock_net_cells.tcl
+	CLOCK_CELLS_DB=$(FLOW_BUILD)/final.odb CLOCK_CELLS_REPORT=$(CLOCK_CELLS_FINAL) \
+	  $(OPENROAD) $(CURDIR)/scripts/clock_net_cells.tcl
+	@diff $(CLOCK_CELLS_ROUTED) $(CLOCK_CELLS_FINAL) > $(FLOW_BUILD)/reports/clock_cells.diff \
+	  && echo "clock-cells: the detailed-route and final databases have the same clock cells" \
+	  || { echo "clock-cells: the clock cells differ ($$(grep -c '^[<>]' $(FLOW_BUILD)/reports/clock_cells.diff) lines, see $(FLOW_BUILD)/reports/clock_cells.diff)"; exit 1; }
