@@ -354,6 +354,42 @@ ingest: ``port_word``, the write address and the write data (enable:
 or without ``valid``, so no hit port reaches its enable. The valid, header
 and write-enable registers of an ingest run on the free clock.
 
+Register banks that load in few cycles are gated too, each gate on the
+condition under which its bank loads in the RTL of release 1.0, so each
+unit is equal at its ports to its release version (``make unit-equiv``).
+A gate clocks at most seven flip-flops, and most clock six: one
+``sg13g2_slgcp_1`` drives about six within the 150 ps clock slew limit at
+typical, and the Liberty fanout limit is 8. The banks, with the fraction of
+workload cycles in which their load condition holds (``make load-rates``
+and ``runs/power-baseline.rst``):
+
+- pair search: each position word on its write (two gates a 12-bit word),
+  each issuing range on the copy or on a middle hit counted late after the
+  copy (``copy_now | (late_count & counted_entry[i])``), each arriving range
+  on its partner compare or the counted entry, the occupancy words on an
+  open or a write in their group, and the remaining flags on the copy, a
+  read in their group or a late count; 3,584 of its 3,888 flip-flops;
+- outer bank: each row's occupancy on its clear or its write, 1,024
+  flip-flops under 256 gates (0.10% of cycles);
+- event control: the queue pointers, the entry tags and the start and
+  retire fields (0.27% or less);
+- seed generator: the armed tag, the event tag and status, and the current
+  range (16%); the issue fields load in a third of the cycles and stay on
+  the free clock;
+- reduction: the decision record (0.27%);
+- configuration: the window, offset and threshold registers on their ring
+  writes, and the read data; ``cfg_sag_window`` stays on the free clock,
+  since the scan capture check watches it hold while ``scan_en`` is high;
+- handshake: the trigger side's held operation (0.30%).
+
+A gated register with an asynchronous reset has ``~rst_n`` in its gate's
+enable outside the pair search: in the RTL of release 1.0 such a register
+takes its reset value at every clock edge while the reset is low, and a
+simulation whose reset starts low sees no falling reset edge. The pair
+search's reset registers reset to zero, the value that a two-state
+simulation starts from, and have no such term. No enable is reached from a
+hit port (review row A): every enable comes from registers of the block.
+
 The macros are clocked ahead of the registers. A read of a 512-word macro
 takes 6.65 to 6.76 ns from clock to output at the slow corner, three
 quarters of the 8.7 ns period, and a read of a 256-word outer macro 5.15 to

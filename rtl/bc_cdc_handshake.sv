@@ -15,6 +15,7 @@ module bc_cdc_handshake (
   // verilator lint_off SYNCASYNCNET
   input  logic        trig_rst_n,
   // verilator lint_on SYNCASYNCNET
+  input  logic        scan_en,
   output logic        trig_op_valid,
   output logic        trig_write,
   output logic        trig_table,
@@ -117,13 +118,47 @@ module bc_cdc_handshake (
   // start on a request while idle
   assign trig_start = trig_request && !trig_op_live && !trig_acknowledge;
 
-  // copy the held fields
-  always_ff @(posedge trig_clk) begin
-    if (trig_start) begin
-      trig_write <= held_write;
-      trig_table <= held_table;
-      trig_addr <= held_addr;
-      trig_wdata <= held_wdata;
+  // copy the held fields on gated clocks, at most six flip-flops a gate
+  logic [2:0] command_clk;
+
+  for (genvar group = 0; group < 3; group++) begin : g_command
+    bc_clock_gate u_clock_gate (
+      .clk(trig_clk),
+      .enable(trig_start),
+      .scan_en(scan_en),
+      .gated_clk(command_clk[group])
+    );
+  end
+
+  always_ff @(posedge command_clk[0]) begin
+    trig_write <= held_write;
+    trig_table <= held_table;
+    trig_addr[3:0] <= held_addr[3:0];
+  end
+
+  always_ff @(posedge command_clk[1]) begin
+    trig_addr[9:4] <= held_addr[9:4];
+  end
+
+  always_ff @(posedge command_clk[2]) begin
+    trig_addr[15:10] <= held_addr[15:10];
+  end
+
+  for (genvar group = 0; group < 6; group++) begin : g_wdata
+    localparam int LOW = group * 32 / 6;
+    localparam int HIGH = (group + 1) * 32 / 6 - 1;
+
+    logic gated_clk;
+
+    bc_clock_gate u_clock_gate (
+      .clk(trig_clk),
+      .enable(trig_start),
+      .scan_en(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      trig_wdata[HIGH:LOW] <= held_wdata[HIGH:LOW];
     end
   end
 

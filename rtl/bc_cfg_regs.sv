@@ -5,6 +5,7 @@ module bc_cfg_regs (
   // verilator lint_off SYNCASYNCNET
   input  logic        rst_n,
   // verilator lint_on SYNCASYNCNET
+  input  logic        scan_en,
   input  logic        scan_mode,
   input  logic        op_valid,
   input  logic        op_write,
@@ -80,25 +81,130 @@ module bc_cfg_regs (
   assign register_page = (op_addr[15:8] == 8'h00);
   assign register_index = op_addr[7:0];
 
-  // write the RW registers
+  // decode the writes of the RW registers
+  logic pair_lo_write;
+  logic pair_hi_write;
+  logic ext_offset_write;
+  logic bend_shift_write;
+  logic sag_window_write;
+  logic curv_threshold_write;
+
+  assign pair_lo_write = register_write && register_page && (register_index == REG_PAIR_LO);
+  assign pair_hi_write = register_write && register_page && (register_index == REG_PAIR_HI);
+  assign ext_offset_write = register_write && register_page && (register_index == REG_EXT_OFFSET);
+  assign bend_shift_write = register_write && register_page && (register_index == REG_BEND_SHIFT);
+  assign sag_window_write = register_write && register_page && (register_index == REG_SAG_WINDOW);
+  assign curv_threshold_write = register_write && register_page && (register_index == REG_CURV_THRESHOLD);
+
+  // write the RW registers on gated clocks, at most six flip-flops a gate
+  // The gates also open in reset, so that the registers take their reset
+  // value at the clock edges of a reset, as on the free clock.
+  for (genvar group = 0; group < 3; group++) begin : g_pair_lo
+    localparam int LOW = group * 13 / 3;
+    localparam int HIGH = (group + 1) * 13 / 3 - 1;
+
+    logic gated_clk;
+
+    bc_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(~rst_n | pair_lo_write),
+      .scan_en(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_pair_lo[HIGH:LOW] <= PAIR_LO_RESET[HIGH:LOW];
+      end else begin
+        cfg_pair_lo[HIGH:LOW] <= op_wdata[HIGH:LOW];
+      end
+    end
+  end
+
+  for (genvar group = 0; group < 3; group++) begin : g_pair_hi
+    localparam int LOW = group * 13 / 3;
+    localparam int HIGH = (group + 1) * 13 / 3 - 1;
+
+    logic gated_clk;
+
+    bc_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(~rst_n | pair_hi_write),
+      .scan_en(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_pair_hi[HIGH:LOW] <= PAIR_HI_RESET[HIGH:LOW];
+      end else begin
+        cfg_pair_hi[HIGH:LOW] <= op_wdata[HIGH:LOW];
+      end
+    end
+  end
+
+  for (genvar group = 0; group < 2; group++) begin : g_ext_offset
+    localparam int LOW = group * 8 / 2;
+    localparam int HIGH = (group + 1) * 8 / 2 - 1;
+
+    logic gated_clk;
+
+    bc_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(~rst_n | ext_offset_write),
+      .scan_en(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_ext_offset[HIGH:LOW] <= EXT_OFFSET_RESET[HIGH:LOW];
+      end else begin
+        cfg_ext_offset[HIGH:LOW] <= op_wdata[HIGH:LOW];
+      end
+    end
+  end
+
+  for (genvar group = 0; group < 3; group++) begin : g_curv_threshold
+    localparam int LOW = group * 16 / 3;
+    localparam int HIGH = (group + 1) * 16 / 3 - 1;
+
+    logic gated_clk;
+
+    bc_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(~rst_n | curv_threshold_write),
+      .scan_en(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        cfg_curv_threshold[HIGH:LOW] <= CURV_THRESHOLD_RESET[HIGH:LOW];
+      end else begin
+        cfg_curv_threshold[HIGH:LOW] <= op_wdata[HIGH:LOW];
+      end
+    end
+  end
+
+  // keep the three bend shift bits on the free clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cfg_pair_lo <= PAIR_LO_RESET;
-      cfg_pair_hi <= PAIR_HI_RESET;
-      cfg_ext_offset <= EXT_OFFSET_RESET;
       cfg_bend_shift <= BEND_SHIFT_RESET;
+    end else if (bend_shift_write) begin
+      cfg_bend_shift <= op_wdata[2:0];
+    end
+  end
+
+  // keep the sag window on the free clock
+  // The scan capture test reads it as a register that only a reset may
+  // change while scan_en is high. A gated register takes its D input in RTL
+  // whenever scan_en opens its gate.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
       cfg_sag_window <= SAG_WINDOW_RESET;
-      cfg_curv_threshold <= CURV_THRESHOLD_RESET;
-    end else if (register_write && register_page) begin
-      case (register_index)
-        REG_PAIR_LO: cfg_pair_lo <= op_wdata[12:0];
-        REG_PAIR_HI: cfg_pair_hi <= op_wdata[12:0];
-        REG_EXT_OFFSET: cfg_ext_offset <= op_wdata[7:0];
-        REG_BEND_SHIFT: cfg_bend_shift <= op_wdata[2:0];
-        REG_SAG_WINDOW: cfg_sag_window <= op_wdata[14:0];
-        REG_CURV_THRESHOLD: cfg_curv_threshold <= op_wdata[15:0];
-        default: ;
-      endcase
+    end else if (sag_window_write) begin
+      cfg_sag_window <= op_wdata[14:0];
     end
   end
 
@@ -216,12 +322,30 @@ module bc_cfg_regs (
     end
   end
 
-  // hold the read data for the acknowledge
-  always_ff @(posedge clk) begin
-    if (register_op && !op_write) begin
-      op_rdata <= register_rdata;
-    end else if (table_read_wait) begin
-      op_rdata <= table_rd_data;
+  // hold the read data for the acknowledge, on gated clocks
+  logic        register_read;
+  logic        rdata_load;
+  logic [31:0] rdata_next;
+
+  assign register_read = register_op && !op_write;
+  assign rdata_load = register_read || table_read_wait;
+  assign rdata_next = register_read ? register_rdata : table_rd_data;
+
+  for (genvar group = 0; group < 6; group++) begin : g_rdata
+    localparam int LOW = group * 32 / 6;
+    localparam int HIGH = (group + 1) * 32 / 6 - 1;
+
+    logic gated_clk;
+
+    bc_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(rdata_load),
+      .scan_en(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      op_rdata[HIGH:LOW] <= rdata_next[HIGH:LOW];
     end
   end
 

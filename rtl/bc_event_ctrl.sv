@@ -6,6 +6,7 @@ module bc_event_ctrl
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
   input  logic [2:0]     first_accept,
   input  logic [2:0][2:0] first_slot,
   input  logic [2:0]     port_open,
@@ -84,7 +85,7 @@ module bc_event_ctrl
 
   // queues, one per layer
   for (genvar layer = 0; layer < LAYERS; layer++) begin : g_queue
-    logic [5:0] entry_tag [DEPTH];
+    logic [DEPTH-1:0][5:0] entry_tag;
     logic       entry_closed [DEPTH];
     logic       entry_hit_overflow [DEPTH];
     logic       entry_row_overflow [DEPTH];
@@ -92,19 +93,39 @@ module bc_event_ctrl
     logic [3:0] read_pointer;
     logic [2:0] tail;
     logic       row_overflow;
+    logic       write_clk;
+    logic       read_clk;
 
-    // advance the pointers
-    always_ff @(posedge clk or negedge rst_n) begin
+    // advance the pointers, each on its own gated clock
+    // The gates also open in reset, so that the pointers take their reset
+    // value at the clock edges of a reset, as on the free clock.
+    bc_clock_gate u_write_gate (
+      .clk(clk),
+      .enable(~rst_n | port_open[layer]),
+      .scan_en(scan_en),
+      .gated_clk(write_clk)
+    );
+
+    always_ff @(posedge write_clk or negedge rst_n) begin
       if (!rst_n) begin
         write_pointer <= 4'd0;
+      end else begin
+        write_pointer <= write_pointer + 4'd1;
+      end
+    end
+
+    bc_clock_gate u_read_gate (
+      .clk(clk),
+      .enable(~rst_n | remove[layer]),
+      .scan_en(scan_en),
+      .gated_clk(read_clk)
+    );
+
+    always_ff @(posedge read_clk or negedge rst_n) begin
+      if (!rst_n) begin
         read_pointer <= 4'd0;
       end else begin
-        if (port_open[layer]) begin
-          write_pointer <= write_pointer + 4'd1;
-        end
-        if (remove[layer]) begin
-          read_pointer <= read_pointer + 4'd1;
-        end
+        read_pointer <= read_pointer + 4'd1;
       end
     end
 
@@ -112,9 +133,29 @@ module bc_event_ctrl
     assign tail = write_pointer[2:0] - 3'd1;
     assign row_overflow = (layer == OUTER) & port_row_overflow;
 
+    // take the tag of an opened entry on the entry's gated clock
+    for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+      logic open_here;
+      logic tag_clk;
+
+      assign open_here = port_open[layer] & (write_pointer[2:0] == 3'(entry));
+
+      bc_clock_gate u_tag_gate (
+        .clk(clk),
+        .enable(open_here),
+        .scan_en(scan_en),
+        .gated_clk(tag_clk)
+      );
+
+      always_ff @(posedge tag_clk) begin
+        entry_tag[entry] <= port_tag[layer];
+      end
+    end
+
+    // keep the flags of each entry on the free clock
+    // They are two or three flip-flops an entry, too few for a gate.
     always_ff @(posedge clk) begin
       if (port_open[layer]) begin
-        entry_tag[write_pointer[2:0]] <= port_tag[layer];
         entry_closed[write_pointer[2:0]] <= port_close[layer];
         entry_hit_overflow[write_pointer[2:0]] <= port_hit_overflow[layer];
         entry_row_overflow[write_pointer[2:0]] <= row_overflow;
@@ -242,20 +283,59 @@ module bc_event_ctrl
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (start_now) begin
-      start_tag <= head_tag[INNER];
-      start_status <= {head_row_overflow[OUTER], head_hit_overflow[OUTER], head_hit_overflow[MIDDLE], head_hit_overflow[INNER]};
-    end
-    if (retire_now) begin
-      retire_tag <= oldest_tag;
-      retire_status[STATUS_INNER_OVERFLOW] <= remove[INNER] & head_hit_overflow[INNER];
-      retire_status[STATUS_MIDDLE_OVERFLOW] <= remove[MIDDLE] & head_hit_overflow[MIDDLE];
-      retire_status[STATUS_OUTER_OVERFLOW] <= remove[OUTER] & head_hit_overflow[OUTER];
-      retire_status[STATUS_ROW_OVERFLOW] <= remove[OUTER] & head_row_overflow[OUTER];
-      retire_status[STATUS_PAIR_OVERFLOW] <= 1'b0;
-      retire_status[STATUS_MISMATCH] <= 1'b1;
-    end
+  // hold the start and the retirement on gated clocks
+  logic start_tag_clk;
+  logic start_status_clk;
+  logic retire_tag_clk;
+  logic retire_status_clk;
+
+  bc_clock_gate u_start_tag_gate (
+    .clk(clk),
+    .enable(start_now),
+    .scan_en(scan_en),
+    .gated_clk(start_tag_clk)
+  );
+
+  bc_clock_gate u_start_status_gate (
+    .clk(clk),
+    .enable(start_now),
+    .scan_en(scan_en),
+    .gated_clk(start_status_clk)
+  );
+
+  bc_clock_gate u_retire_tag_gate (
+    .clk(clk),
+    .enable(retire_now),
+    .scan_en(scan_en),
+    .gated_clk(retire_tag_clk)
+  );
+
+  bc_clock_gate u_retire_status_gate (
+    .clk(clk),
+    .enable(retire_now),
+    .scan_en(scan_en),
+    .gated_clk(retire_status_clk)
+  );
+
+  always_ff @(posedge start_tag_clk) begin
+    start_tag <= head_tag[INNER];
+  end
+
+  always_ff @(posedge start_status_clk) begin
+    start_status <= {head_row_overflow[OUTER], head_hit_overflow[OUTER], head_hit_overflow[MIDDLE], head_hit_overflow[INNER]};
+  end
+
+  always_ff @(posedge retire_tag_clk) begin
+    retire_tag <= oldest_tag;
+  end
+
+  always_ff @(posedge retire_status_clk) begin
+    retire_status[STATUS_INNER_OVERFLOW] <= remove[INNER] & head_hit_overflow[INNER];
+    retire_status[STATUS_MIDDLE_OVERFLOW] <= remove[MIDDLE] & head_hit_overflow[MIDDLE];
+    retire_status[STATUS_OUTER_OVERFLOW] <= remove[OUTER] & head_hit_overflow[OUTER];
+    retire_status[STATUS_ROW_OVERFLOW] <= remove[OUTER] & head_row_overflow[OUTER];
+    retire_status[STATUS_PAIR_OVERFLOW] <= 1'b0;
+    retire_status[STATUS_MISMATCH] <= 1'b1;
   end
 
 endmodule

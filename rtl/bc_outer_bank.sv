@@ -3,6 +3,7 @@
 module bc_outer_bank (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         scan_mode,
   input  logic         occupancy_write,
   input  logic [7:0]   occupancy_row,
@@ -32,16 +33,30 @@ module bc_outer_bank (
   assign occupancy_count = occupancy[occupancy_row];
 
   // count each write, clear the rows of freed slots
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      occupancy <= '0;
-    end else begin
-      for (int row = 0; row < ROWS; row++) begin
-        if (clear_slots[row / BINS]) begin
-          occupancy[row] <= 4'd0;
-        end else if (occupancy_write && occupancy_row == 8'(row)) begin
-          occupancy[row] <= occupancy_count + 4'd1;
-        end
+  // Each row has its own clock gate, open only in the cycles in which the
+  // row loads. The gate also opens in reset, so that the row takes its
+  // reset value at the clock edges of a reset, as a register on the free
+  // clock does, even where the reset was low from the start.
+  for (genvar row = 0; row < ROWS; row++) begin : g_row
+    logic load;
+    logic gated_clk;
+
+    assign load = ~rst_n | clear_slots[row / BINS] | (occupancy_write & (occupancy_row == 8'(row)));
+
+    bc_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(load),
+      .scan_en(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        occupancy[row] <= 4'd0;
+      end else if (clear_slots[row / BINS]) begin
+        occupancy[row] <= 4'd0;
+      end else begin
+        occupancy[row] <= occupancy_count + 4'd1;
       end
     end
   end

@@ -3,6 +3,7 @@
 module bc_pair_search (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [12:0] cfg_pair_lo,
   input  logic [12:0] cfg_pair_hi,
   input  logic        inner_check,
@@ -173,11 +174,15 @@ module bc_pair_search (
   logic [HITS-1:0]    below_hi;
   logic [HITS-1:0]    partner_lo;
   logic [HITS-1:0]    partner_hi;
+  logic [HITS-1:0]    first_load;
+  logic [HITS-1:0]    last_load;
   logic [6:0]         new_first;
   logic [6:0]         new_last;
   logic               new_nonempty;
   logic [5:0]         counted_middle;
   logic [6:0]         inner_count_next;
+  logic [HITS-1:0]    inner_held_next;
+  logic [HITS-1:0]    middle_held_next;
   logic [HITS-1:0][6:0] first_next;
   logic [HITS-1:0][6:0] last_next;
   logic [HITS-1:0]      nonempty_next;
@@ -188,6 +193,8 @@ module bc_pair_search (
   logic            late_count;
   logic            late_keep;
   logic [HITS-1:0] read_entry;
+  logic [HITS-1:0] issuing_load;
+  logic [HITS-1:0] remaining_next;
 
   // close the search tag
   // The closes are staged with the hits, so that a tag closes only after
@@ -322,18 +329,16 @@ module bc_pair_search (
   // of the new event is staged three cycles after the open, and no hit of
   // the closed event comes after the open.
   assign inner_count_next = opened ? 7'd0 : inner_count + {6'd0, inner_staged};
+  assign inner_held_next = opened ? '0 : inner_held | inner_write;
+  assign middle_held_next = opened ? '0 : middle_held | middle_write;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       opened <= 1'b0;
       inner_count <= 7'd0;
-      inner_held <= '0;
-      middle_held <= '0;
     end else begin
       opened <= open_now;
       inner_count <= inner_count_next;
-      inner_held <= opened ? '0 : inner_held | inner_write;
-      middle_held <= opened ? '0 : middle_held | middle_write;
     end
   end
 
@@ -414,20 +419,13 @@ module bc_pair_search (
     end
   end
 
-  // store the arriving event
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < HITS; index++) begin
-      if (inner_write[index]) begin
-        inner_positions[index] <= inner_staged_position;
-      end
-      if (middle_write[index]) begin
-        middle_positions[index] <= middle_staged_position;
-      end
-    end
-    arriving_first <= first_next;
-    arriving_last <= last_next;
-    arriving_nonempty <= nonempty_next;
-  end
+  // load the arriving ranges that change
+  // A bound moves only for a partner compare or the counted entry, and the
+  // flag only for partner_hi or the counted entry. With its load low, each
+  // field's next value in the code above is the held one. A load is a
+  // 13-bit compare and two gates deep.
+  assign first_load = partner_lo | counted_entry;
+  assign last_load = partner_hi | counted_entry;
 
   // count a middle hit after the copy
   // A middle hit compared in the cycle of the copy is counted in the next
@@ -436,15 +434,9 @@ module bc_pair_search (
 
   // copy the ranges to the issuing table
   // A middle hit compared in this cycle is not yet counted, so its range
-  // joins the remaining ones in the next cycle.
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < HITS; index++) begin
-      if (copy_now | (late_count & counted_entry[index])) begin
-        issuing_first[index] <= first_next[index];
-        issuing_last[index] <= last_next[index];
-      end
-    end
-  end
+  // joins the remaining ones in the next cycle. copy_now is about seven
+  // gates deep, from two 6-bit tag compares.
+  assign issuing_load = {HITS{copy_now}} | ({HITS{late_count}} & counted_entry);
 
   // read the lowest remaining range
   // Leaf 63 + n holds entry n, and each node takes its lower child when that
@@ -483,12 +475,229 @@ module bc_pair_search (
   assign read_entry = {{(HITS - 1){1'b0}}, range_next & read_tree[0].valid} << read_tree[0].middle;
   assign late_keep = late_count & ~(range_next & ~read_tree[0].valid);
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (copy_now) begin
-      remaining <= nonempty_next & middle_held;
+      remaining_next = nonempty_next & middle_held;
     end else begin
-      remaining <= (remaining & ~read_entry) | ({HITS{late_keep}} & counted_entry & nonempty_next);
+      remaining_next = (remaining & ~read_entry) | ({HITS{late_keep}} & counted_entry & nonempty_next);
     end
+  end
+
+  // gate the clock of each entry's words and ranges
+  // Each gate clocks at most seven flip-flops, within the fanout limit of 8.
+  for (genvar index = 0; index < HITS; index++) begin : g_entry
+    logic       inner_clk_lo;
+    logic       inner_clk_hi;
+    logic       middle_clk_lo;
+    logic       middle_clk_hi;
+    logic       arriving_first_clk;
+    logic       arriving_last_clk_lo;
+    logic       arriving_last_clk_hi;
+    logic       issuing_first_clk;
+    logic       issuing_last_clk;
+    logic [5:0] inner_position_lo;
+    logic [5:0] inner_position_hi;
+    logic [5:0] middle_position_lo;
+    logic [5:0] middle_position_hi;
+    logic [6:0] arriving_first_bound;
+    logic [3:0] arriving_last_bound_lo;
+    logic [2:0] arriving_last_bound_hi;
+    logic       arriving_nonempty_flag;
+    logic [6:0] issuing_first_bound;
+    logic [6:0] issuing_last_bound;
+
+    // store the inner position on its write
+    bc_clock_gate u_inner_gate_lo (
+      .clk(clk),
+      .enable(inner_write[index]),
+      .scan_en(scan_en),
+      .gated_clk(inner_clk_lo)
+    );
+
+    bc_clock_gate u_inner_gate_hi (
+      .clk(clk),
+      .enable(inner_write[index]),
+      .scan_en(scan_en),
+      .gated_clk(inner_clk_hi)
+    );
+
+    always_ff @(posedge inner_clk_lo) begin
+      inner_position_lo <= inner_staged_position[5:0];
+    end
+
+    always_ff @(posedge inner_clk_hi) begin
+      inner_position_hi <= inner_staged_position[11:6];
+    end
+
+    assign inner_positions[index] = {inner_position_hi, inner_position_lo};
+
+    // store the middle position on its write
+    bc_clock_gate u_middle_gate_lo (
+      .clk(clk),
+      .enable(middle_write[index]),
+      .scan_en(scan_en),
+      .gated_clk(middle_clk_lo)
+    );
+
+    bc_clock_gate u_middle_gate_hi (
+      .clk(clk),
+      .enable(middle_write[index]),
+      .scan_en(scan_en),
+      .gated_clk(middle_clk_hi)
+    );
+
+    always_ff @(posedge middle_clk_lo) begin
+      middle_position_lo <= middle_staged_position[5:0];
+    end
+
+    always_ff @(posedge middle_clk_hi) begin
+      middle_position_hi <= middle_staged_position[11:6];
+    end
+
+    assign middle_positions[index] = {middle_position_hi, middle_position_lo};
+
+    // store the arriving range
+    bc_clock_gate u_arriving_first_gate (
+      .clk(clk),
+      .enable(first_load[index]),
+      .scan_en(scan_en),
+      .gated_clk(arriving_first_clk)
+    );
+
+    bc_clock_gate u_arriving_last_gate_lo (
+      .clk(clk),
+      .enable(last_load[index]),
+      .scan_en(scan_en),
+      .gated_clk(arriving_last_clk_lo)
+    );
+
+    bc_clock_gate u_arriving_last_gate_hi (
+      .clk(clk),
+      .enable(last_load[index]),
+      .scan_en(scan_en),
+      .gated_clk(arriving_last_clk_hi)
+    );
+
+    always_ff @(posedge arriving_first_clk) begin
+      arriving_first_bound <= first_next[index];
+    end
+
+    always_ff @(posedge arriving_last_clk_lo) begin
+      arriving_last_bound_lo <= last_next[index][3:0];
+    end
+
+    always_ff @(posedge arriving_last_clk_hi) begin
+      arriving_last_bound_hi <= last_next[index][6:4];
+      arriving_nonempty_flag <= nonempty_next[index];
+    end
+
+    assign arriving_first[index] = arriving_first_bound;
+    assign arriving_last[index] = {arriving_last_bound_hi, arriving_last_bound_lo};
+    assign arriving_nonempty[index] = arriving_nonempty_flag;
+
+    // store the issuing range
+    bc_clock_gate u_issuing_first_gate (
+      .clk(clk),
+      .enable(issuing_load[index]),
+      .scan_en(scan_en),
+      .gated_clk(issuing_first_clk)
+    );
+
+    bc_clock_gate u_issuing_last_gate (
+      .clk(clk),
+      .enable(issuing_load[index]),
+      .scan_en(scan_en),
+      .gated_clk(issuing_last_clk)
+    );
+
+    always_ff @(posedge issuing_first_clk) begin
+      issuing_first_bound <= first_next[index];
+    end
+
+    always_ff @(posedge issuing_last_clk) begin
+      issuing_last_bound <= last_next[index];
+    end
+
+    assign issuing_first[index] = issuing_first_bound;
+    assign issuing_last[index] = issuing_last_bound;
+  end
+
+  // gate the clock of the held and remaining bits in groups of six
+  localparam int GROUP = 6;
+  localparam int GROUPS = (HITS + GROUP - 1) / GROUP;
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_group
+    localparam int LOW = group * GROUP;
+    localparam int HIGH = (LOW + GROUP < HITS) ? LOW + GROUP - 1 : HITS - 1;
+    localparam logic [HITS-1:0] BELOW = (HITS'(1) << LOW) - HITS'(1);
+
+    logic            inner_held_load;
+    logic            middle_held_load;
+    logic            remaining_load;
+    logic            inner_held_clk;
+    logic            middle_held_clk;
+    logic            remaining_clk;
+    logic [HIGH:LOW] inner_held_bits;
+    logic [HIGH:LOW] middle_held_bits;
+    logic [HIGH:LOW] remaining_bits;
+
+    // load the held bits on an open or a write
+    assign inner_held_load = opened | (|inner_write[HIGH:LOW]);
+    assign middle_held_load = opened | (|middle_write[HIGH:LOW]);
+
+    // load the remaining bits on a copy, a read or a late count
+    // The tree reads the lowest remaining entry, so read_entry is set in
+    // this group only while range_next is high and the lowest remaining bit
+    // is here. late_keep is widened to late_count, because with late_keep
+    // low the read is empty and the bits reload their own value. range_next
+    // comes from the read tree through the seed generator, about twelve
+    // gates deep.
+    assign remaining_load = copy_now | (range_next & (|remaining[HIGH:LOW]) & ~(|(remaining & BELOW))) | (late_count & (|counted_entry[HIGH:LOW]));
+
+    bc_clock_gate u_inner_held_gate (
+      .clk(clk),
+      .enable(inner_held_load),
+      .scan_en(scan_en),
+      .gated_clk(inner_held_clk)
+    );
+
+    bc_clock_gate u_middle_held_gate (
+      .clk(clk),
+      .enable(middle_held_load),
+      .scan_en(scan_en),
+      .gated_clk(middle_held_clk)
+    );
+
+    bc_clock_gate u_remaining_gate (
+      .clk(clk),
+      .enable(remaining_load),
+      .scan_en(scan_en),
+      .gated_clk(remaining_clk)
+    );
+
+    always_ff @(posedge inner_held_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        inner_held_bits <= '0;
+      end else begin
+        inner_held_bits <= inner_held_next[HIGH:LOW];
+      end
+    end
+
+    always_ff @(posedge middle_held_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        middle_held_bits <= '0;
+      end else begin
+        middle_held_bits <= middle_held_next[HIGH:LOW];
+      end
+    end
+
+    always_ff @(posedge remaining_clk) begin
+      remaining_bits <= remaining_next[HIGH:LOW];
+    end
+
+    assign inner_held[HIGH:LOW] = inner_held_bits;
+    assign middle_held[HIGH:LOW] = middle_held_bits;
+    assign remaining[HIGH:LOW] = remaining_bits;
   end
 
   assign table_valid = issuing_valid;

@@ -6,6 +6,7 @@ module bc_reduce
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   // the record takes valid, last, tag and status
   /* verilator lint_off UNUSEDSIGNAL */
   input  bc_pkg::seed_t                seed,
@@ -23,6 +24,7 @@ module bc_reduce
   localparam int MAGNITUDE_W = 15;
   localparam int FIRST_DELAY = 3;
   localparam int LAST_DELAY = 10;
+  localparam int RECORD_GATES = 7;
 
   // seed control, delayed from cycle 2 to cycle 10
   logic                               event_end_2;
@@ -191,14 +193,39 @@ module bc_reduce
   end
 
   // record port registers, cycle 11
+  logic [bc_pkg::RECORD_W-1:0] record_next;
+
+  assign record_next = {status_pipe[LAST_DELAY], merged_curvature, merged_count, merged_any, tag_pipe[LAST_DELAY]};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       dec_valid <= 1'b0;
-      dec_record <= '0;
     end else begin
       dec_valid <= end_pipe[LAST_DELAY];
-      if (end_pipe[LAST_DELAY]) begin
-        dec_record <= {status_pipe[LAST_DELAY], merged_curvature, merged_count, merged_any, tag_pipe[LAST_DELAY]};
+    end
+  end
+
+  // load the record on gated clocks, at most six flip-flops a gate
+  // The gates also open in reset, so that the record takes its reset value
+  // at the clock edges of a reset, as on the free clock.
+  for (genvar group = 0; group < RECORD_GATES; group++) begin : g_record
+    localparam int LOW = group * bc_pkg::RECORD_W / RECORD_GATES;
+    localparam int HIGH = (group + 1) * bc_pkg::RECORD_W / RECORD_GATES - 1;
+
+    logic gated_clk;
+
+    bc_clock_gate u_clock_gate (
+      .clk(clk),
+      .enable(~rst_n | end_pipe[LAST_DELAY]),
+      .scan_en(scan_en),
+      .gated_clk(gated_clk)
+    );
+
+    always_ff @(posedge gated_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        dec_record[HIGH:LOW] <= '0;
+      end else begin
+        dec_record[HIGH:LOW] <= record_next[HIGH:LOW];
       end
     end
   end

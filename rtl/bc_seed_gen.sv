@@ -6,6 +6,7 @@ module bc_seed_gen
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic [12:0] cfg_pair_lo,
   input  logic [7:0]  cfg_ext_offset,
   input  logic [2:0]  cfg_bend_shift,
@@ -136,24 +137,14 @@ module bc_seed_gen
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       armed <= 1'b0;
-      armed_tag <= 6'd0;
       running <= 1'b0;
-      event_tag <= 6'd0;
-      event_status <= 4'd0;
       current_valid <= 1'b0;
       pair_count <= 8'd0;
       emitted_last <= 1'b0;
       table_release <= 1'b0;
     end else begin
       armed <= table_loaded | (armed & table_valid & ~finished);
-      if (table_loaded) begin
-        armed_tag <= table_tag;
-      end
       running <= active & current_valid & ~(emit_pair & pair_last);
-      if (start_valid) begin
-        event_tag <= start_tag;
-        event_status <= start_status;
-      end
       if (load_range) begin
         current_valid <= range_valid;
       end else if (emit_pair & pair_last) begin
@@ -167,12 +158,102 @@ module bc_seed_gen
     end
   end
 
+  // hold the armed tag and the event on gated clocks
+  // The gates also open in reset, so that these registers take their reset
+  // value at the clock edges of a reset, as on the free clock.
+  logic armed_clk;
+  logic event_tag_clk;
+  logic event_status_clk;
+
+  bc_clock_gate u_armed_gate (
+    .clk(clk),
+    .enable(~rst_n | table_loaded),
+    .scan_en(scan_en),
+    .gated_clk(armed_clk)
+  );
+
+  bc_clock_gate u_event_tag_gate (
+    .clk(clk),
+    .enable(~rst_n | start_valid),
+    .scan_en(scan_en),
+    .gated_clk(event_tag_clk)
+  );
+
+  bc_clock_gate u_event_status_gate (
+    .clk(clk),
+    .enable(~rst_n | start_valid),
+    .scan_en(scan_en),
+    .gated_clk(event_status_clk)
+  );
+
+  always_ff @(posedge armed_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed_tag <= 6'd0;
+    end else begin
+      armed_tag <= table_tag;
+    end
+  end
+
+  always_ff @(posedge event_tag_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_tag <= 6'd0;
+    end else begin
+      event_tag <= start_tag;
+    end
+  end
+
+  always_ff @(posedge event_status_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_status <= 4'd0;
+    end else begin
+      event_status <= start_status;
+    end
+  end
+
+  // hold the current range on gated clocks
+  logic range_middle_clk;
+  logic range_end_low_clk;
+  logic range_end_high_clk;
+
+  bc_clock_gate u_range_middle_gate (
+    .clk(clk),
+    .enable(load_range),
+    .scan_en(scan_en),
+    .gated_clk(range_middle_clk)
+  );
+
+  bc_clock_gate u_range_end_low_gate (
+    .clk(clk),
+    .enable(load_range),
+    .scan_en(scan_en),
+    .gated_clk(range_end_low_clk)
+  );
+
+  bc_clock_gate u_range_end_high_gate (
+    .clk(clk),
+    .enable(load_range),
+    .scan_en(scan_en),
+    .gated_clk(range_end_high_clk)
+  );
+
+  always_ff @(posedge range_middle_clk) begin
+    current_middle <= range_middle;
+  end
+
+  always_ff @(posedge range_end_low_clk) begin
+    current_end[3:0] <= range_last[3:0];
+  end
+
+  always_ff @(posedge range_end_high_clk) begin
+    current_end[6:4] <= range_last[6:4];
+  end
+
   // step through the current range
+  // The inner index loads in a third of the cycles at the workload and in
+  // nearly every cycle of a saturated event, so it keeps the free clock.
   always_ff @(posedge clk) begin
     if (load_range) begin
-      current_middle <= range_middle;
       current_inner <= range_first;
-      current_end <= range_last;
     end else if (emit_pair) begin
       current_inner <= current_inner + 7'd1;
     end
@@ -268,6 +349,8 @@ module bc_seed_gen
   end
 
   // seed issue register
+  // It loads with every seed, in a third of the workload's cycles and in
+  // nearly every cycle of a saturated event, so it keeps the free clock.
   logic        issue_valid;
   logic        issue_pair;
   logic        issue_last;

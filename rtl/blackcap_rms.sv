@@ -287,6 +287,7 @@ module blackcap_rms
   bc_outer_bank u_outer_bank (
     .clk(trig_clk),
     .rst_n(trig_reset_n),
+    .scan_en(scan_en),
     .scan_mode(scan_mode),
     .occupancy_write(occupancy_write),
     .occupancy_row(occupancy_row),
@@ -307,6 +308,7 @@ module blackcap_rms
   ) u_event_ctrl (
     .clk(trig_clk),
     .rst_n(trig_reset_n),
+    .scan_en(scan_en),
     .first_accept(first_accept),
     .first_slot(first_slot),
     .port_open(port_open),
@@ -331,6 +333,7 @@ module blackcap_rms
   bc_pair_search u_pair_search (
     .clk(trig_clk),
     .rst_n(trig_reset_n),
+    .scan_en(scan_en),
     .cfg_pair_lo(cfg_pair_lo),
     .cfg_pair_hi(cfg_pair_hi),
     .inner_check(first_check[INNER]),
@@ -368,6 +371,7 @@ module blackcap_rms
   ) u_seed_gen (
     .clk(trig_clk),
     .rst_n(trig_reset_n),
+    .scan_en(scan_en),
     .cfg_pair_lo(cfg_pair_lo),
     .cfg_ext_offset(cfg_ext_offset),
     .cfg_bend_shift(cfg_bend_shift),
@@ -453,6 +457,7 @@ module blackcap_rms
   ) u_reduce (
     .clk(trig_clk),
     .rst_n(trig_reset_n),
+    .scan_en(scan_en),
     .seed(group_seed[0]),
     .flag(engine_flag),
     .curvature(engine_curvature),
@@ -492,6 +497,7 @@ module blackcap_rms
     .ring_rdata(ring_rdata),
     .trig_clk(trig_clk),
     .trig_rst_n(trig_reset_n),
+    .scan_en(scan_en),
     .trig_op_valid(op_valid),
     .trig_write(op_write),
     .trig_table(op_table),
@@ -505,6 +511,7 @@ module blackcap_rms
   bc_cfg_regs u_cfg_regs (
     .clk(trig_clk),
     .rst_n(trig_reset_n),
+    .scan_en(scan_en),
     .scan_mode(scan_mode),
     .op_valid(op_valid),
     .op_write(op_write),
