@@ -4,7 +4,7 @@ Runs
 One row for each flow run that decided something. Setup figures are at
 slow_1p08V_125C with 5% derates and 0.26 ns uncertainty, with ideal clocks
 before the tree; hold is at fast_1p32V_m40C. Area is the placed
-standard-cell area. The rows of r1, r2, r3a, r3b, r3 and r4 at sign-off give sign-off's
+standard-cell area. The rows of r1, r2, r3a, r3b, r3, r4 and r10 at sign-off give sign-off's
 figures on the extracted final layout (hold over every corner and mode; r1's
 worst hold miss is at the slow corner). Row r2e1 is the first routed ECO of
 r2, measured by the flow's own extraction and not signed off. Rows r4a to
@@ -59,4 +59,6 @@ r4     5b338d9/     global route    +0.111       0.0           +0.052      0    
        3a0d4fc
 r4     5b338d9/     routed, ECO,    +0.216       0.0           +0.002      0         0      1.349        :doc:`signoff`,
        3a0d4fc      sign-off                                                                             :doc:`closure-fourth`
+r10    ee6eb43      routed, ECO,    +0.221       0.0           +0.003      0         0      1.349        :doc:`power-baseline`
+                    sign-off
 =====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================

@@ -9,7 +9,9 @@ free-running bank would save. The saving table at the end sets the order of
 the clock gates in the RTL of release 1.1.
 
 Every figure comes from run r10, ``make signoff`` of commit ee6eb43
-(release 1.0) in a clean clone with an empty build folder. Power is at
+(release 1.0) in a clean clone with an empty build folder. r10 gave
+SIGNOFF PASS with 29 checks, setup +0.221 ns, hold +0.003 ns and 75,655
+final cells, and the project's own checks passed 6 of 6. Power is at
 typ_1p20V_25C. Latency is at slow_1p08V_125C.
 
 How it was measured
