@@ -12,7 +12,16 @@ the tree stage's early macro clocks and the ECO's bounded port-register
 groups (rows E-1 to E-5, against the requirements and the plan alone). A
 fifth review read the plan of release 1.1 (clock gating in the RTL, a
 designed clock distribution, closure and hand-off) against the requirements
-and release 1.0's records (rows PR-1 to PR-5). Rows M-1 to M-4 are the mutants that survived the
+and release 1.0's records (rows PR-1 to PR-5).
+Rows CK-1 to CK-8 are the hazards of the clock distribution of release 1.1,
+which the tree stage builds: a trunk from the ``trig_clk`` pin to the
+middle of the core, a spine halved three times to one tap in each eighth of
+the strip, the builder's leaf trees below the taps, every clock gate at its
+registers, and the macros fed from the taps ahead of the registers. Each
+row names the check that covers it and its figure at global route in run c1
+(slow corner unless named), against run c0, which took release 1.0's tree
+stage through the same steps. The runs are recorded in ``runs/clock-
+distribution.rst``. Rows M-1 to M-4 are the mutants that survived the
 bench in the sign-off run of r1, with the test that now fails on each, or
 the reason why no port can show it. They change neither the design nor the
 mutant draw.
@@ -417,4 +426,109 @@ exist yet or has not passed.
        and list the clock-net cells of the routed and final databases.
      - sign-off goals; ``scripts/clock_latency_spread.tcl``,
        ``scripts/clock_net_cells.tcl``
+     - open
+   * - CK-1
+     - The spine is balanced, but the leaf trees below the taps are not:
+       the eighth at the east end has 37 free registers and 529 gated
+       ones, the fourth 1,613 registers, so their trees reach their
+       registers at different times.
+     - lesser
+     - Every tap sees nine buffers from the pin and 3,348 um of trunk and
+       spine from the first of them. The
+       builder balances each tap's tree on its own; the trees are not
+       padded to one depth. The spread over all registers stays well
+       under release 1.0's.
+     - region means 2.432 to 2.667 ns, skew within a region 0.232 to
+       0.624 ns, latency 2.182 to 2.806 ns (spread 0.624 ns); c0: 2.502
+       to 3.692 ns (1.190 ns)
+     - passes
+   * - CK-2
+     - A gate stands where a leaf buffer would, so its clock pin comes
+       0.09 to 0.41 ns before the register mean and its enable has that
+       much less time. Its copies also multiply the enable's loads: the
+       outer ingest's enable reaches copies at its register copies
+       1.1 mm west of the ingest.
+     - serious
+     - The clock-gating check at each gate's enable is timed in every
+       mode and repaired with the rest. Repair buffers the enable nets
+       and clones no gate.
+     - worst setup at the enable pins +0.086 ns (``clock_gate_22``, a
+       copy of the outer ingest's gate), the design's worst endpoint; hold
+       at fast +0.370 ns; c0: +0.233 and +0.372 ns
+     - passes
+   * - CK-3
+     - Clocking a macro early takes setup from its writes and gives it to
+       its reads, and takes hold from its reads: the read data reach their
+       capture registers earlier by the advance.
+     - serious
+     - Each macro is fed from a tap by a run of its own, with its last
+       buffer beside its clock pins, and gets the number of delay buffers
+       (0.185 ns each) that brings it nearest ``CTS_MACRO_ADVANCE`` = 0.3
+       ns before the register mean. The stacked outer macros are reached
+       from the open end of their pin channel.
+     - advance 0.312 to 0.461 ns (c0: -0.018 to 0.383 ns); reads: setup
+       +0.391 ns, hold at fast +1.605 ns (c0: +0.259, +1.638 ns); writes:
+       setup +1.591 ns, hold at fast +0.051 ns (c0: +1.638, +0.054 ns)
+     - passes
+   * - CK-4
+     - Release 1.0 met port skew only through the routed ECO's 14 port
+       clock buffers and 3 trunk buffers: after its tree
+       ``u_ingest_outer/port_word[10]`` came 1.104 ns after the mean.
+     - serious
+     - The balanced distribution and the gates at their registers keep
+       every port register near the mean. The ECO's clock steps are
+       removed.
+     - port registers -0.257 to +0.121 ns about the mean at slow, -0.110 to
+       +0.063 ns at fast (c0 before its ECO: -0.063 to +0.681 ns); sign-off
+       port skew
+     - open
+   * - CK-5
+     - The trunk and spine are 13 nets of 440 to 930 um each. The flow
+       routes every clock net on Metal2 to Metal5, and global routing put
+       8,698 um of the 11,686 um of trunk, spine and tap wire on Metal3,
+       101 um on Metal5.
+     - lesser
+     - The 13 nets have a non-default rule of double width and spacing.
+       With the clock layer range set to Metal4 and Metal5, which the
+       router applies to the clock nets above the leaves only, a trial
+       global route of c1 put them on Metal5 (10,123 um) and Metal4 (2,606
+       um), left the leaves on Metal2 and Metal3, and ended without
+       overflow. The range is not yet in the flow.
+     - trial: setup -0.656 ns, hold at fast -0.080 ns before repair,
+       against -0.613 and -0.066 ns with the present range; detailed
+       routing of the rule not run
+     - open
+   * - CK-6
+     - A 5% derate on the clock path that two registers do not share: a
+       path from the middle of the strip to one of its ends shares only
+       the trunk and the spine's first buffer.
+     - lesser
+     - A lower latency and a balanced spine. The reset recovery paths
+       cost more in both runs, since the reset tree is data.
+     - 20 worst setup endpoints of each path group: clock-path derate
+       0.150 ns on average, 0.207 ns at most, on data endpoints (c0:
+       0.242 and 0.273 ns); register mean 2.564 ns (c0: 3.011 ns)
+     - passes
+   * - CK-7
+     - The 11 gates of release 1.0 drive 49 to 233 registers each, up to
+       3,200 um apart after cloning, while one ``sg13g2_slgcp_1`` drives
+       about six registers within 150 ps at typical.
+     - serious
+     - The tree stage copies each gate at its register groups, at most
+       ``CTS_GATE_FANOUT`` = 5 registers within 60 um of half perimeter
+       (686 copies, 697 gates), on the same enable and test enable, named
+       without '/'. Each gate drives its registers directly.
+     - clock slew at typical 0.140 ns at most (c0: 0.110 ns); 697 gates
+       after repair; equivalence with the copies not run
+     - open
+   * - CK-8
+     - In run r4 the routed ECO added 17 clock buffers, and it can add
+       macro clock copies and capacitance buffers on clock nets.
+     - serious
+     - The ECO's macro clock and port-register clock steps are removed,
+       and its capacitance buffers skip clock nets. On this tree neither
+       step could act: each macro's last clock buffer stands beside its
+       pins, and every gated port register is on its gate.
+     - clock-net cells of the detailed-route and final databases
+       (``scripts/clock_net_cells.tcl``); not run
      - open

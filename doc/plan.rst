@@ -390,22 +390,38 @@ search's reset registers reset to zero, the value that a two-state
 simulation starts from, and have no such term. No enable is reached from a
 hit port (review row A): every enable comes from registers of the block.
 
-The macros are clocked ahead of the registers. A read of a 512-word macro
-takes 6.65 to 6.76 ns from clock to output at the slow corner, three
+The distribution of ``trig_clk`` is built in the tree stage
+(``flow/cts.tcl``) from the data flow of the strip:
+
+- a trunk of ``sg13g2_buf_16`` repeaters, at most ``CTS_TRUNK_STEP`` (450
+  um) apart, from the west-edge pin to the middle of the core at the mean
+  register height;
+- from there a spine halved three times, east and west, to one tap in each
+  eighth of the strip (``CTS_REGIONS``), so that every tap sees the same
+  number of buffers and the same length of trunk and spine; the trunk and
+  spine nets carry a rule of double width and spacing;
+- leaf trees from each tap, built by the tree builder on the tap nets, with
+  leaves of at most 8 sinks, the Liberty fanout limit;
+- each clock gate at its registers, as a sink of its region's tree: a gate
+  with more than ``CTS_GATE_FANOUT`` registers, or with registers more than
+  60 um apart, is copied at each register group, on the same enable and
+  test enable nets, and drives its registers directly;
+- each macro fed from a tap by a run of its own, whose last buffer stands
+  beside its clock pins, with the delay buffers that bring it nearest
+  ``CTS_MACRO_ADVANCE`` (0.3 ns) before the register mean at slow.
+
+The macros are clocked ahead of the registers because a read of a 512-word
+macro takes 6.65 to 6.76 ns from clock to output at the slow corner, three
 quarters of the 8.7 ns period, and a read of a 256-word outer macro 5.15 to
 5.57 ns, while every macro input had 1.94 ns or more of setup slack on the
-routed database of run r3. The tree builder gives the macro clock pins trees
-of their own, with no register on them, and clocks them with the latest
-registers. After it, each buffer that drives only macro clock pins (directly
-or through buffers) is fed from a net further up its chain, so that its
-macros are clocked about 0.3 ns before the register mean at slow
-(``CTS_MACRO_ADVANCE``). The stage leaves any buffer that also clocks a
-register. The tap must lie within 200 um of the buffer, so a macro whose
-chain has no such net keeps the builder's latency. Read paths gain what the
-inputs lose. Hold at the macro inputs gains too, and every read had 1.93 ns
-or more of hold slack before the change (r3, routed). The flow's constraints
-leave ``scan_en`` free, so shift paths from and to the registers near the
-macros are repaired for hold with the rest.
+routed database of run r3. Read paths gain what the write paths lose; hold
+at the macro inputs gains too, and the reads' hold loses the advance (1.6
+ns or more remains at fast, ``runs/clock-distribution.rst``). A gate's
+clock pin comes before its registers' clock pins, so its enable has less
+time; the clock-gating check is timed and repaired with the other
+endpoints. The routed ECO adds no clock cell. The flow's constraints leave
+``scan_en`` free, so shift paths from and to the registers near the macros
+are repaired for hold with the rest.
 
 Resets
 ------

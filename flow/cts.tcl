@@ -1,356 +1,46 @@
-# Clock tree
+# Clock distribution
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] corners.tcl]
 load_stage 5_3_clone
 require_corner typ
 set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
 set reports $build_dir/reports
 file mkdir $reports
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Build the trees of trig_clk and ring_clk
-# The root buffer sits at the clock pins on the west edge. The Liberty
-# fanout limit of 8 binds the tree too, so leaves are clusters of at most 8
-# sinks, and buffers are repeated along the strip.
-# The builder balances the macro clock pins against the registers by its
-# insertion delay; the macros are clocked earlier after it.
-clock_tree_synthesis \
-  -root_buf $::env(CTS_ROOT_BUFFER) \
-  -buf_list $::env(CTS_BUFFERS) \
-  -sink_clustering_enable \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
-  -macro_clustering_size $::env(CTS_CLUSTER_SIZE) \
-  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -apply_ndr none \
-  -repair_clock_nets
-
-# Move each branching clock buffer to the middle of its loads
-# The builder puts a buffer at its branch point. Where that point falls on a
-# macro, the buffer lands at the macro's edge or is legalized far off: the
-# middle ingest gate's leaf buffers sat up to 450 um from their six
-# registers, east of the middle buffer macro. Each buffer that drives two or
-# more loads and is itself driven by a clock buffer moves, leaves first, to
-# the centroid of its loads, outside every macro and its halo. Repeaters
-# (one load), the buffers at the roots and gates, and the macro tree, whose
-# clusters span the strip, stay.
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set core [$block getCoreArea]
-set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
-set limit [expr {$::env(CTS_BUFFER_OFFSET) * $dbu}]
-set macro_boxes {}
-foreach macro [find_macros * *] {
-  set box [$macro getBBox]
-  lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-}
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-proc clock_buffer_loads {inst} {
-  set loads {}
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach load [[$iterm getNet] getITerms] {
-      if {[$load isInputSignal]} {
-        lappend loads [$load getInst]
-      }
-    }
-  }
-  return $loads
-}
-proc clock_buffer_height {inst} {
-  global heights
-  set name [$inst getName]
-  if {[dict exists $heights $name]} {
-    return [dict get $heights $name]
-  }
-  set height 0
-  foreach load [clock_buffer_loads $inst] {
-    if {[string match clkbuf_* [$load getName]]} {
-      set height [expr {max($height, [clock_buffer_height $load] + 1)}]
-    }
-  }
-  dict set heights [$inst getName] $height
-  return $height
-}
-set heights [dict create]
-set branches {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
-  set loads [clock_buffer_loads $inst]
-  if {[llength $loads] < 2} continue
-  set drives_macro 0
-  foreach load $loads {
-    if {[[$load getMaster] isBlock]} {
-      set drives_macro 1
-    }
-  }
-  if {$drives_macro} continue
-  set driver ""
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-      foreach other [[$iterm getNet] getITerms] {
-        if {[$other isOutputSignal]} {
-          set driver [[$other getInst] getName]
-        }
-      }
-    }
-  }
-  if {![string match clkbuf_* $driver]} continue
-  lappend branches [list $inst [clock_buffer_height $inst]]
-}
-set moved 0
-set moved_distance 0.0
-foreach entry [lsort -integer -index 1 $branches] {
-  set inst [lindex $entry 0]
-  set loads [clock_buffer_loads $inst]
-  set x 0.0
-  set y 0.0
-  foreach load $loads {
-    lassign [center $load] load_x load_y
-    set x [expr {$x + $load_x}]
-    set y [expr {$y + $load_y}]
-  }
-  set x [expr {round($x / [llength $loads])}]
-  set y [expr {round($y / [llength $loads])}]
-  foreach box $macro_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-    set exits [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-    lassign [lindex [lsort -integer -index 0 $exits] 0] -> x y
-  }
-  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
-  lassign [center $inst] old_x old_y
-  set distance [expr {abs($x - $old_x) + abs($y - $old_y)}]
-  if {$distance <= $limit} continue
-  set master [$inst getMaster]
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $inst setPlacementStatus PLACED
-  incr moved
-  set moved_distance [expr {max($moved_distance, double($distance) / $dbu)}]
-}
-puts [format "Tree: %d of %d branching buffers moved to their loads, at most %.0f um" \
-  $moved [llength $branches] $moved_distance]
-
-# Split the clock nets whose loads lie far apart
-# A leaf on a gated clock with few registers is one cluster, however far
-# its registers lie: in run r2 one sg13g2_buf_16 of the outer ingest's
-# gated clock drove two port registers at (290, 722) and three register
-# copies near (488, 495), 425 um of half perimeter, and two clock pins saw
-# 152.39 ps at the typical corner against the limit of 150 ps. The builder
-# also hangs registers on branch nets: in r3, engine 0's gated clock had a
-# branch buffer driving three leaf buffers and three registers from 838 to
-# 2,169 um, and its registers saw 380 ps at slow. Each clock buffer net
-# that drives a register, a clock gate or a leaf buffer's register group
-# and spans more than CTS_LEAF_SPAN um of half perimeter is cut at the
-# widest gap along its longer side. The tree's upper nets, which drive only
-# buffers and span the strip by design, and the macro tree stay. The
-# builder's dummy loads (clkload*) stay with the original buffer and do not
-# count in the span. The original buffer keeps the group nearer to it, and
-# a copy of the buffer drives the other group from the same input net, so
-# both groups keep the same number of buffer levels. Where the input net
-# already carries CTS_CLUSTER_SIZE loads, the copy is put in series
-# instead, so that no clock buffer drives more than the Liberty fanout
-# limit. Each buffer then moves to the middle of its group.
-proc place_at_loads {inst loads} {
-  global macro_boxes core
-  set x 0.0
-  set y 0.0
-  foreach load $loads {
-    lassign [center $load] load_x load_y
-    set x [expr {$x + $load_x}]
-    set y [expr {$y + $load_y}]
-  }
-  set x [expr {round($x / [llength $loads])}]
-  set y [expr {round($y / [llength $loads])}]
-  foreach box $macro_boxes {
-    lassign $box x0 y0 x1 y1
-    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
-    set exits [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
-      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
-    lassign [lindex [lsort -integer -index 0 $exits] 0] -> x y
-  }
-  set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
-  set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
-  set master [$inst getMaster]
-  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-  $inst setPlacementStatus PLACED
-}
-proc leaf_span {loads} {
-  global dbu
-  set xs {}
-  set ys {}
-  foreach load $loads {
-    lassign [center $load] x y
-    lappend xs $x
-    lappend ys $y
-  }
-  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  return [list [expr {double($dx + $dy) / $dbu}] [expr {$dx >= $dy ? 0 : 1}]]
-}
-proc signal_iterm {inst output} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getSigType] in {POWER GROUND}} continue
-    if {$output && [$iterm isOutputSignal]} {
-      return $iterm
-    }
-    if {!$output && [$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-set span_limit $::env(CTS_LEAF_SPAN)
-set work {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} continue
-  set loads [clock_buffer_loads $inst]
-  if {[llength $loads] < 2} continue
-  set candidate 0
-  foreach load $loads {
-    if {[[$load getMaster] isBlock]} {
-      set candidate 0
-      break
-    }
-    if {![string match clkbuf_* [$load getName]] && ![string match clkload* [$load getName]]} {
-      set candidate 1
-    }
-  }
-  if {$candidate} {
-    lappend work $inst
-  }
-}
-set splits 0
-set series 0
-set widest 0.0
-while {[llength $work] > 0} {
-  set inst [lindex $work 0]
-  set work [lrange $work 1 end]
-  set out_iterm [signal_iterm $inst 1]
-  set out_net [$out_iterm getNet]
-  set sinks {}
-  foreach iterm [$out_net getITerms] {
-    if {[$iterm isInputSignal] && ![string match clkload* [[$iterm getInst] getName]]} {
-      lappend sinks $iterm
-    }
-  }
-  if {[llength $sinks] < 2} continue
-  set loads {}
-  foreach iterm $sinks {
-    lappend loads [$iterm getInst]
-  }
-  lassign [leaf_span $loads] span axis
-  if {$span <= $span_limit} continue
-  set widest [expr {max($widest, $span)}]
-  # Cut at the widest gap along the longer side
-  set ordered {}
-  foreach iterm $sinks {
-    lappend ordered [list $iterm [lindex [center [$iterm getInst]] $axis]]
-  }
-  set ordered [lsort -integer -index 1 $ordered]
-  set cut 1
-  set gap -1
-  for {set i 1} {$i < [llength $ordered]} {incr i} {
-    set step [expr {[lindex $ordered $i 1] - [lindex $ordered [expr {$i - 1}] 1]}]
-    if {$step > $gap} {
-      set gap $step
-      set cut $i
-    }
-  }
-  set first {}
-  set second {}
-  foreach entry [lrange $ordered 0 [expr {$cut - 1}]] {
-    lappend first [lindex $entry 0]
-  }
-  foreach entry [lrange $ordered $cut end] {
-    lappend second [lindex $entry 0]
-  }
-  # The buffer keeps the group nearer to it
-  set own_coordinate [lindex [center $inst] $axis]
-  set first_far [expr {abs([lindex $ordered 0 1] - $own_coordinate)}]
-  set second_far [expr {abs([lindex $ordered end 1] - $own_coordinate)}]
-  if {$first_far > $second_far} {
-    lassign [list $second $first] first second
-  }
-  set in_iterm [signal_iterm $inst 0]
-  set in_net [$in_iterm getNet]
-  set in_loads 0
-  foreach iterm [$in_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      incr in_loads
-    }
-  }
-  set copy [odb::dbInst_create $block [$inst getMaster] clkbuf_leaf_split_$splits]
-  set copy_net [odb::dbNet_create $block clknet_leaf_split_$splits]
-  $copy_net setSigType CLOCK
-  [signal_iterm $copy 1] connect $copy_net
-  foreach iterm $second {
-    $iterm disconnect
-    $iterm connect $copy_net
-  }
-  # In series the original net keeps the copy as a load, so only the
-  # copy's own net is looked at again
-  set again [list $inst $copy]
-  if {$in_loads < $::env(CTS_CLUSTER_SIZE)} {
-    [signal_iterm $copy 0] connect $in_net
-  } else {
-    [signal_iterm $copy 0] connect $out_net
-    set again [list $copy]
-    incr series
-  }
-  set first_loads {}
-  foreach iterm $first {
-    lappend first_loads [$iterm getInst]
-  }
-  set second_loads {}
-  foreach iterm $second {
-    lappend second_loads [$iterm getInst]
-  }
-  place_at_loads $inst $first_loads
-  place_at_loads $copy $second_loads
-  lappend work {*}$again
-  incr splits
-}
-global_connect
-puts [format "Tree: %d clock nets split (%d in series), widest %.0f um half perimeter, limit %.0f um" \
-  $splits $series $widest $span_limit]
-
-# Clock the macros ahead of the registers
-# A macro's read binds: clock to output takes 6.65 to 6.76 ns of the 8.7 ns
-# period at the slow corner. The builder clocks the macros with the latest
-# registers, by chains of delay buffers: in r3, 0.21 to 0.73 ns after the
-# register mean at slow (4.285 ns for the inner buffer against 3.580 ns,
-# placement estimate). On r3's routed database the inner buffer's read
-# missed by 0.028 ns and the table's read met by 0.023 ns, while every
-# macro input kept 1.94 ns or more of setup slack and every read 1.93 ns
-# or more of hold slack (runs/closure-fourth.rst). The builder gives the
-# macros trees of their own. Each buffer that drives only macro clock pins,
-# directly or through buffers, later than the register mean less CTS_MACRO_ADVANCE ns
-# at slow is fed instead from a net further up its chain: of the first
-# net that brings its macros to that target and the one below it, the
-# one nearer the target, or else the highest within reach. A
-# tapped net lies within CTS_BUF_DISTANCE of the buffer and has room for
-# one more load under the fanout limit. The buffers that the tap passes
-# by are removed when they are left without a load. The builder's
-# -delay_buffer_derate changed none of these latencies (0.4 and 0.6 gave
-# r3's tree).
+# Read latency at slow
 proc slow_arrival {pin} {
+  sta::worst_slack_cmd max
   set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
-  dict for {clock corners} $arrivals {
-    if {[dict exists $corners slow]} {
-      return [expr {[dict get $corners slow] * 1e9}]
-    }
+  if {![dict exists $arrivals trig_clk slow]} {
+    stage_error "no trig_clk arrival at slow on [get_full_name $pin]"
   }
-  return ""
+  return [expr {[dict get $arrivals trig_clk slow] * 1e9}]
+}
+proc register_mean {} {
+  set sum 0.0
+  set count 0
+  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] trig_clk] {
+    if {![dict exists $corners slow]} continue
+    set sum [expr {$sum + [dict get $corners slow]}]
+    incr count
+  }
+  if {$count == 0} {
+    stage_error "no trig_clk register latency at the slow corner"
+  }
+  return [expr {$sum / $count * 1e9}]
+}
+
+# Follow nets and cells
+proc iterm_pin {iterm} {
+  return [sta::find_pin [$iterm getName]]
 }
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
@@ -369,161 +59,493 @@ proc net_loads {net} {
   }
   return $loads
 }
-proc is_tree_buffer {inst} {
-  return [expr {$inst ne "" && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]}]
-}
-# Tell whether a clock net reaches macro clock pins alone, through buffers
-proc drives_only_macros {net} {
-  foreach iterm [net_loads $net] {
-    set inst [$iterm getInst]
-    if {[$inst isBlock]} continue
-    if {![is_tree_buffer $inst]} {
-      return 0
-    }
-    if {![drives_only_macros [[$inst findITerm X] getNet]]} {
-      return 0
-    }
-  }
-  return 1
-}
-proc sta_pin {inst pin} {
-  return [sta::find_pin [[$inst findITerm $pin] getName]]
-}
-proc output_pin {inst} {
+proc input_iterm {inst} {
   foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [sta_pin $inst [[$iterm getMTerm] getName]]
+    if {[$iterm isInputSignal] && [$iterm getSigType] ni {POWER GROUND}} {
+      return $iterm
     }
   }
   return ""
 }
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+proc is_buffer {inst} {
+  return [expr {$inst ne "" && [[sta::find_liberty_cell [[$inst getMaster] getName]] is_buffer]}]
+}
+# Sort the sinks of trig_clk
+# A sink whose output carries the clock on is a clock gate; the macros'
+# clock pins are kept apart, since they are clocked ahead of the registers.
+proc passes_clock {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[sta::is_clock [sta::find_pin [$iterm getName]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+set clock_port [$block findBTerm trig_clk]
+set clock_net [$clock_port getNet]
+set registers {}
+set gates {}
+set macro_pins {}
+foreach iterm [$clock_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[$inst isBlock]} {
+    lappend macro_pins $iterm
+  } elseif {[passes_clock $inst]} {
+    lappend gates $iterm
+  } else {
+    lappend registers $iterm
+  }
+}
+puts "Distribution: trig_clk drives [llength $registers] registers, [llength $gates] clock gates and [llength $macro_pins] macro clock pins"
+
+# Place a cell centred on a point, outside every macro and its halo
+set halo [expr {round($::env(MACRO_HALO) * $dbu)}]
+set macro_boxes {}
+foreach macro [find_macros * *] {
+  set box [$macro getBBox]
+  lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+proc place_at {inst x y} {
+  global macro_boxes core
+  set x [expr {round($x)}]
+  set y [expr {round($y)}]
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+    set exits [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+      [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+    lassign [lindex [lsort -integer -index 0 $exits] 0] -> x y
+  }
+  set master [$inst getMaster]
+  set x [expr {min(max($x, [$core xMin] + [$master getWidth]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y, [$core yMin] + [$master getHeight]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+}
+proc inside_macro {x y} {
+  global macro_boxes
+  foreach box $macro_boxes {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      return 1
+    }
+  }
+  return 0
+}
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Add a clock buffer on a net at a point; return it with its output net
+proc add_buffer {master name input x y} {
+  global block
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} continue
+    if {[$iterm isOutputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isInputSignal]} {
+      $iterm connect $input
+    }
+  }
+  place_at $inst $x $y
+  return [list $inst $net]
+}
+
+# Feed a point from a net through repeaters no more than CTS_TRUNK_STEP apart
+# The run follows a path of x y points with equal steps along it. Its last
+# buffer stands at the end of the path; its output net is returned.
+proc buffered_run {master prefix input path cells} {
+  global dbu
+  upvar #0 $cells added
+  set legs {}
+  set length 0.0
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    if {$x1 eq ""} break
+    set leg [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    lappend legs [list $x0 $y0 $x1 $y1 $length $leg]
+    set length [expr {$length + $leg}]
+  }
+  set pieces [expr {max(1, int(ceil($length / ($::env(CTS_TRUNK_STEP) * $dbu))))}]
+  set net $input
+  for {set piece 1} {$piece <= $pieces} {incr piece} {
+    set at [expr {$length * $piece / $pieces}]
+    foreach leg $legs {
+      lassign $leg x0 y0 x1 y1 start size
+      if {$at <= $start + $size || $leg eq [lindex $legs end]} break
+    }
+    set fraction [expr {$size > 0 ? ($at - $start) / $size : 1.0}]
+    set x [expr {$x0 + ($x1 - $x0) * $fraction}]
+    set y [expr {$y0 + ($y1 - $y0) * $fraction}]
+    lassign [add_buffer $master ${prefix}_$piece $net $x $y] inst net
+    lappend added $inst
+  }
+  return $net
+}
+
+# Lay the trunk from the clock pin to the middle of the core
+# The spine runs at the mean height of the registers, so that every tap
+# stands in the middle of its region's registers.
+set regions $::env(CTS_REGIONS)
+set levels [expr {round(log($regions) / log(2))}]
+if {1 << $levels != $regions} {
+  stage_error "CTS_REGIONS must be a power of two, not $regions"
+}
+set y_sum 0.0
+foreach iterm $registers {
+  set y_sum [expr {$y_sum + [lindex [center [$iterm getInst]] 1]}]
+}
+set spine_y [expr {round($y_sum / [llength $registers])}]
+set region_width [expr {double([$core dx]) / $regions}]
+set middle_x [expr {[$core xMin] + [$core dx] / 2.0}]
+set port_box [$clock_port getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set buffer $::env(CTS_TRUNK_BUFFER)
+set spine_cells {}
+lassign [add_buffer $buffer clock_trunk_0 $clock_net [$core xMin] $spine_y] root root_net
+lappend spine_cells $root
+set trunk_net [buffered_run $buffer clock_trunk $root_net [list [$core xMin] $spine_y $middle_x $spine_y] spine_cells]
+puts [format "Distribution: trunk from the pin at (%.0f, %.0f) um to (%.0f, %.0f) um, %d buffers" \
+  [expr {$port_x / $dbu}] [expr {$port_y / $dbu}] [expr {$middle_x / $dbu}] [expr {$spine_y / $dbu}] [llength $spine_cells]]
+
+# Branch the spine east and west to one tap in the middle of each region
+# Each level halves the span, so every tap sees the same number of
+# buffers and the same length of wire from the middle of the core.
+set nodes [list [list $trunk_net $middle_x [expr {[$core dx] / 2.0}]]]
+for {set level 1} {$level <= $levels} {incr level} {
+  set next {}
+  foreach node $nodes {
+    lassign $node net x span
+    foreach side {west east} {
+      set child_x [expr {$side eq "west" ? $x - $span / 2 : $x + $span / 2}]
+      set region [expr {int(($child_x - [$core xMin]) / $region_width)}]
+      set prefix [expr {$level == $levels ? "clock_tap_$region" : "clock_spine_${level}_$region"}]
+      set child_net [buffered_run $buffer $prefix $net [list $x $spine_y $child_x $spine_y] spine_cells]
+      lappend next [list $child_net $child_x [expr {$span / 2}]]
+    }
+  }
+  set nodes $next
+}
+set tap_nets {}
+foreach node [lsort -real -index 1 $nodes] {
+  lappend tap_nets [lindex $node 0]
+}
+set spine_nets {}
+foreach inst $spine_cells {
+  lappend spine_nets [[$inst findITerm X] getNet]
+}
+puts [format "Distribution: %d taps at y = %.0f um, %d trunk and spine buffers, %.0f um regions" \
+  $regions [expr {$spine_y / $dbu}] [llength $spine_cells] [expr {$region_width / $dbu}]]
+
+# Give the trunk and the spine wires of double width and spacing
+create_ndr -name clock_trunk -width {*2} -spacing {*2}
+set rule [$block findNonDefaultRule clock_trunk]
+foreach net $spine_nets {
+  if {[lsearch -exact $tap_nets $net] >= 0} continue
+  $net setNonDefaultRule $rule
+}
+
+# Give each clock gate at most CTS_GATE_FANOUT registers, at its registers
+# A gate whose registers are all on its own output and number more than
+# that, or span more than CTS_CLUSTER_DIAMETER of half perimeter, is
+# copied, one copy for each group of nearby registers, on the
+# same enable and test enable. So every gate drives its registers
+# directly, within the clock slew limit, and stands in the tree where a
+# leaf buffer would. The gate keeps the group nearest to it, and each gate
+# moves to the middle of its group.
+proc groups_of {iterms size span} {
+  set xs {}
+  set ys {}
+  foreach iterm $iterms {
+    lassign [center [$iterm getInst]] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  set dx [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set dy [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $iterms] == 1 || ([llength $iterms] <= $size && $dx + $dy <= $span)} {
+    return [list $iterms]
+  }
+  set axis [expr {$dx >= $dy ? 0 : 1}]
+  set sorted [lsort -integer -index 1 [lmap iterm $iterms {list $iterm [lindex [center [$iterm getInst]] $axis]}]]
+  # Cut so that each side holds whole groups where it can
+  set count [expr {int(ceil(double([llength $iterms]) / $size))}]
+  set cut [expr {$count > 1 ? $size * ($count / 2) : [llength $iterms] / 2}]
+  set first [lmap entry [lrange $sorted 0 [expr {$cut - 1}]] {lindex $entry 0}]
+  set second [lmap entry [lrange $sorted $cut end] {lindex $entry 0}]
+  return [concat [groups_of $first $size $span] [groups_of $second $size $span]]
+}
+proc middle_of {iterms} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $iterms {
+    lassign [center [$iterm getInst]] px py
+    set x [expr {$x + double($px) / [llength $iterms]}]
+    set y [expr {$y + double($py) / [llength $iterms]}]
+  }
+  return [list $x $y]
+}
+set span [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]
+set copies 0
+set split_gates 0
+foreach iterm $gates {
+  set gate [$iterm getInst]
+  set gated_net [[output_iterm $gate] getNet]
+  set loads [net_loads $gated_net]
+  set only_registers 1
+  foreach load $loads {
+    if {[[$load getInst] isBlock] || [passes_clock [$load getInst]] || [is_buffer [$load getInst]]} {
+      set only_registers 0
+    }
+  }
+  if {!$only_registers} continue
+  set groups [groups_of $loads $::env(CTS_GATE_FANOUT) $span]
+  if {[llength $groups] == 1} continue
+  lassign [center $gate] gate_x gate_y
+  set ranked [lsort -real -index 0 [lmap group $groups {
+    lassign [middle_of $group] x y
+    list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $group
+  }]]
+  place_at $gate {*}[middle_of [lindex $ranked 0 1]]
+  foreach entry [lrange $ranked 1 end] {
+    set group [lindex $entry 1]
+    set copy [odb::dbInst_create $block [$gate getMaster] clock_gate_$copies]
+    set copy_net [odb::dbNet_create $block clock_gate_${copies}_net]
+    $copy_net setSigType CLOCK
+    foreach original [$gate getITerms] {
+      if {[$original getSigType] in {POWER GROUND} || [$original getNet] eq "NULL"} continue
+      set name [[$original getMTerm] getName]
+      if {[$original isOutputSignal]} {
+        [$copy findITerm $name] connect $copy_net
+      } else {
+        [$copy findITerm $name] connect [$original getNet]
+      }
+    }
+    foreach load $group {
+      $load disconnect
+      $load connect $copy_net
+    }
+    place_at $copy {*}[middle_of $group]
+    lappend gates [$copy findITerm [[$iterm getMTerm] getName]]
+    incr copies
+  }
+  incr split_gates
+}
+puts "Distribution: $split_gates gates given $copies copies at their register groups, [llength $gates] gates in all"
+
+# Move each register and clock gate to the tap of its region
+# The macros stay on the clock pin's net while the leaf trees are built.
+proc region_of {inst} {
+  global core region_width regions
+  set x [lindex [center $inst] 0]
+  return [expr {min($regions - 1, max(0, int(($x - [$core xMin]) / $region_width)))}]
+}
+foreach iterm [concat $registers $gates] {
+  set net [lindex $tap_nets [region_of [$iterm getInst]]]
+  $iterm disconnect
+  $iterm connect $net
+}
+
+# Build the leaf trees of each tap and the tree of ring_clk
+# The builder moves the driver of each net that it is given to the middle
+# of its sinks, so the taps are held on the spine while it runs. It gives
+# the gates of a tap a tree of their own, balanced against the registers'
+# tree at the gates' clock pins, so a gated register comes a gate delay
+# after its gate's clock pin. Moving each gate afterwards to the level of
+# the tree that would centre its registers was tried: it made the latest
+# register 0.2 ns later at slow, since the moved gates loaded the nets
+# that they joined.
+set tree_nets [lmap net $tap_nets {$net getName}]
+lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
+foreach inst $spine_cells {
+  $inst setPlacementStatus FIRM
+}
+clock_tree_synthesis \
+  -clk_nets [join $tree_nets " "] \
+  -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) \
+  -sink_clustering_enable \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
+  -macro_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
+  -apply_ndr none \
+  -repair_clock_nets
+foreach inst $spine_cells {
+  $inst setPlacementStatus PLACED
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set register_sum 0.0
-set register_count 0
-set macro_nets [dict create]
-dict for {pin corners} [dict get [::clock_arrival::latencies] trig_clk] {
-  if {![dict exists $corners slow]} continue
-  set inst [sta::sta_to_db_inst [$pin instance]]
-  if {[$inst isBlock]} {
-    set net [[$inst findITerm [get_name [$pin port]]] getNet]
-    set latency [expr {[dict get $corners slow] * 1e9}]
-    if {![dict exists $macro_nets [$net getName]] || [dict get $macro_nets [$net getName]] < $latency} {
-      dict set macro_nets [$net getName] $latency
+
+# Feed each macro from its region's tap through a buffer at its clock pins
+# The buffer stands outside the halo on the side of the pins, so its net
+# to the pins is short. The run leaves the spine at the tap of the region
+# where it turns up to the pins' row, and goes along that row to the pins.
+set macro_buffers {}
+set macro_cells {}
+set macro_index 0
+set macros [dict create]
+foreach iterm $macro_pins {
+  dict set macros [[$iterm getInst] getName] [$iterm getInst]
+}
+foreach name [lsort [dict keys $macros]] {
+  set macro [dict get $macros $name]
+  set pins {}
+  foreach iterm $macro_pins {
+    if {[$iterm getInst] eq $macro} {
+      lappend pins $iterm
     }
+  }
+  set x 0.0
+  set y 0.0
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0 / [llength $pins]}]
+    set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0 / [llength $pins]}]
+  }
+  set box [$macro getBBox]
+  set row [[[ord::get_db] findMaster $buffer] getHeight]
+  if {$y - [$box yMin] < [$box yMax] - $y} {
+    set buffer_y [expr {[$box yMin] - $halo - $row}]
   } else {
-    set register_sum [expr {$register_sum + [dict get $corners slow]}]
-    incr register_count
+    set buffer_y [expr {[$box yMax] + $halo + $row}]
   }
-}
-if {$register_count == 0} {
-  stage_error "no trig_clk register latency at the slow corner"
-}
-set register_mean [expr {$register_sum / $register_count * 1e9}]
-set macro_target [expr {$register_mean - $::env(CTS_MACRO_ADVANCE)}]
-set reach [expr {$::env(CTS_BUF_DISTANCE) * $dbu}]
-set taps 0
-set bypassed 0
-dict for {name latency} $macro_nets {
-  set net [$block findNet $name]
-  set buffer [net_driver $net]
-  if {![is_tree_buffer $buffer] || $latency <= $macro_target} {
-    puts [format "Tree: macro clock net %s at %.3f ns (slow), target %.3f ns, left" $name $latency $macro_target]
-    continue
-  }
-  # A register on the same buffer would be clocked early with the macros
-  if {![drives_only_macros $net]} {
-    puts [format "Tree: macro clock net %s at %.3f ns (slow) also clocks registers, left" $name $latency]
-    continue
-  }
-  set input [$buffer findITerm A]
-  set input_arrival [slow_arrival [sta_pin $buffer A]]
-  lassign [$buffer getLocation] bx by
-  set tap ""
-  set predicted $latency
-  set current [$input getNet]
-  set upper [net_driver $current]
-  while {[is_tree_buffer $upper]} {
-    set upper_net [[$upper findITerm A] getNet]
-    set source [net_driver $upper_net]
-    if {$source eq ""} break
-    set source_arrival [slow_arrival [output_pin $source]]
-    if {$source_arrival eq ""} break
-    lassign [$source getLocation] sx sy
-    set distance [expr {abs($sx - $bx) + abs($sy - $by)}]
-    if {$distance <= $reach && [llength [net_loads $upper_net]] < $::env(CTS_CLUSTER_SIZE)} {
-      set estimate [expr {$latency - ($input_arrival - $source_arrival)}]
-      if {$estimate <= $macro_target} {
-        # The first net at or before the target, or the one before it
-        # where that lies nearer the target
-        if {$tap eq "" || $macro_target - $estimate < $predicted - $macro_target} {
-          set tap $upper_net
-          set predicted $estimate
-        }
-        break
+  # Reach pins in the channel of a stacked pair from the channel's open end
+  set up_x $x
+  for {set y_step $spine_y} {$y_step < $buffer_y} {incr y_step [expr {10 * $dbu}]} {
+    if {[inside_macro $x $y_step]} {
+      if {[$box xMin] + [$box xMax] < [$core xMin] + [$core xMax]} {
+        set up_x [expr {[$box xMax] + $halo + 2 * $row}]
+      } else {
+        set up_x [expr {[$box xMin] - $halo - 2 * $row}]
       }
-      set tap $upper_net
-      set predicted $estimate
+      break
     }
-    if {![is_tree_buffer $source]} break
-    set upper $source
   }
-  if {$tap eq ""} {
-    puts [format "Tree: macro clock net %s at %.3f ns (slow), target %.3f ns, no net within reach" $name $latency $macro_target]
-    continue
+  set region [expr {min($regions - 1, int(($up_x - [$core xMin]) / $region_width))}]
+  set tap_x [expr {[$core xMin] + ($region + 0.5) * $region_width}]
+  set feed [buffered_run $::env(CTS_MACRO_BUFFER) clock_macro_$macro_index [lindex $tap_nets $region] \
+    [list $tap_x $spine_y $up_x $spine_y $up_x $buffer_y $x $buffer_y] macro_cells]
+  foreach iterm $pins {
+    $iterm disconnect
+    $iterm connect $feed
   }
-  set old [$input getNet]
-  $input disconnect
-  $input connect $tap
-  incr taps
-  # Take down the buffers that the tap leaves without a load
-  while {[llength [net_loads $old]] == 0} {
-    set driver [net_driver $old]
-    if {![is_tree_buffer $driver]} break
-    set next [[$driver findITerm A] getNet]
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $old
-    incr bypassed
-    set old $next
-  }
-  puts [format "Tree: macro clock net %s at %.3f ns (slow), target %.3f ns, fed from %s, about %.3f ns" \
-    $name $latency $macro_target [$tap getName] $predicted]
+  lappend macro_buffers [list $macro $feed]
+  incr macro_index
 }
-puts [format "Tree: %d macro clock buffers fed earlier, %d buffers removed; register mean %.3f ns at slow" \
-  $taps $bypassed $register_mean]
+
+# Clock the macros CTS_MACRO_ADVANCE ahead of the register mean at slow
+# A macro read takes 6.65 to 6.76 ns from clock to output at slow, three
+# quarters of the period, while its inputs have setup slack to spare. A
+# macro run without delay reaches the macros about one leaf tree ahead of
+# the registers, so each run gets the number of delay buffers, in series
+# before its last buffer, that brings it nearest the target. The delay of
+# one such buffer is measured on the first run that needs one. A run that
+# is longer than the leaf tree gets none and stays nearer the mean.
+proc add_delay {feed index} {
+  set last [net_driver $feed]
+  set input [input_iterm $last]
+  set upper [$input getNet]
+  lassign [center $last] x y
+  lassign [add_buffer $::env(CTS_MACRO_BUFFER) clock_macro_delay_$index $upper $x $y] delay delay_net
+  $input disconnect
+  $input connect $delay_net
+}
+proc macro_latency {feed} {
+  return [slow_arrival [iterm_pin [lindex [net_loads $feed] 0]]]
+}
+set mean [register_mean]
+set target [expr {$mean - $::env(CTS_MACRO_ADVANCE)}]
+set delay_index 0
+set stage ""
+foreach entry $macro_buffers {
+  lassign $entry macro feed
+  if {[macro_latency $feed] < $target} {
+    set before [macro_latency $feed]
+    add_delay $feed $delay_index
+    incr delay_index
+    estimate_parasitics -placement
+    set stage [expr {[macro_latency $feed] - $before}]
+    puts [format "Distribution: one macro delay buffer adds %.3f ns at slow" $stage]
+    break
+  }
+}
+# Add the rest in two rounds, each timed once, since the delay of a
+# buffer depends on what it drives
+for {set round 0} {$round < 2 && $stage ne ""} {incr round} {
+  foreach entry $macro_buffers {
+    lassign $entry macro feed
+    for {set count [expr {round(($target - [macro_latency $feed]) / $stage)}]} {$count > 0} {incr count -1} {
+      add_delay $feed $delay_index
+      incr delay_index
+    }
+  }
+  estimate_parasitics -placement
+}
+foreach entry $macro_buffers {
+  lassign $entry macro feed
+  set latency [macro_latency $feed]
+  puts [format "Distribution: macro %s clocked at %.3f ns at slow, %.3f ns before the register mean of %.3f ns" \
+    [$macro getName] $latency [expr {$mean - $latency}] $mean]
+}
+puts "Distribution: $delay_index macro delay buffers"
 
 # Legalize the tree buffers
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
 # Report the tree
 # Latency is listed for the macro clock pins and for the registers, at
-# both corners, so that their balance can be read from the log.
+# every corner, and at slow for the registers of each region.
 report_clock_skew -corner slow
 report_clock_skew -corner fast
 set file [open $reports/cts_latency.txt w]
 dict for {clock pins} [::clock_arrival::latencies] {
   set macros {}
-  set registers [dict create]
+  set by_corner [dict create]
+  set by_region [dict create]
   dict for {pin corners} $pins {
-    set cell [get_name [[$pin instance] cell]]
+    set inst [sta::sta_to_db_inst [$pin instance]]
     dict for {corner seconds} $corners {
-      if {[regexp {^RM_IHPSG13} $cell]} {
+      if {[$inst isBlock]} {
         lappend macros [list $corner [get_full_name $pin] [expr {$seconds * 1e9}]]
-      } else {
-        dict lappend registers $corner [expr {$seconds * 1e9}]
+        continue
+      }
+      dict lappend by_corner $corner [expr {$seconds * 1e9}]
+      if {$corner eq "slow"} {
+        dict lappend by_region [region_of $inst] [expr {$seconds * 1e9}]
       }
     }
   }
-  dict for {corner values} $registers {
+  set lines {}
+  dict for {corner values} $by_corner {
     set sorted [lsort -real $values]
     set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    foreach channel [list stdout $file] {
-      puts $channel [format "Tree %s %s: %d registers, latency %.3f to %.3f ns, mean %.3f ns" $clock $corner \
-        [llength $values] [lindex $sorted 0] [lindex $sorted end] $mean]
+    lappend lines [format "Tree %s %s: %d registers, latency %.3f to %.3f ns, mean %.3f ns" $clock $corner \
+      [llength $values] [lindex $sorted 0] [lindex $sorted end] $mean]
+  }
+  if {$clock eq "trig_clk"} {
+    foreach region [lsort -integer [dict keys $by_region]] {
+      set sorted [lsort -real [dict get $by_region $region]]
+      set mean [expr {[tcl::mathop::+ {*}$sorted] / [llength $sorted]}]
+      lappend lines [format "Tree %s slow: region %d, %d registers, latency %.3f to %.3f ns, mean %.3f ns" $clock \
+        $region [llength $sorted] [lindex $sorted 0] [lindex $sorted end] $mean]
     }
   }
   foreach pin [get_pins -hierarchical {*/A_CLK */B_CLK}] {
@@ -534,12 +556,32 @@ dict for {clock pins} [::clock_arrival::latencies] {
     }
   }
   foreach entry [lsort -index 1 [lsort -unique $macros]] {
-    foreach channel [list stdout $file] {
-      puts $channel [format "Tree %s %s: macro pin %s, latency %.3f ns" $clock {*}$entry]
-    }
+    lappend lines [format "Tree %s %s: macro pin %s, latency %.3f ns" $clock {*}$entry]
+  }
+  foreach line $lines {
+    puts $line
+    puts $file $line
   }
 }
 close $file
+
+# Report each gate's registers and their span
+set file [open $reports/cts_gates.txt w]
+set widest 0.0
+set most 0
+foreach iterm $gates {
+  set gate [$iterm getInst]
+  set loads [net_loads [[output_iterm $gate] getNet]]
+  set xs [lmap load $loads {lindex [center [$load getInst]] 0}]
+  set ys [lmap load $loads {lindex [center [$load getInst]] 1}]
+  set span [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
+  set widest [expr {max($widest, $span)}]
+  set most [expr {max($most, [llength $loads])}]
+  puts $file [format "%s %d registers, %.0f um half perimeter, on %s" [$gate getName] [llength $loads] $span [[$iterm getNet] getName]]
+}
+close $file
+puts [format "Tree: %d clock gates, at most %d registers and %.0f um of register span each" [llength $gates] $most $widest]
 
 # Report the clock pin slew at every corner
 # Sign-off judges it at the typical corner against its clock slew limit.
@@ -547,13 +589,18 @@ foreach corner {slow typ fast} {
   report_clock_pin_slew $corner $::env(CTS_MAX_CLOCK_SLEW)
 }
 
-# List the longest clock nets
+# Count the clock buffers and list the longest clock nets
 set clock_nets {}
+set clock_buffers 0
 foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} continue
+  if {[$net getSigType] ne "CLOCK"} continue
   set box [$net getTermBBox]
   lappend clock_nets [list [$net getName] [expr {double([$box dx] + [$box dy]) / $dbu}] [llength [$net getITerms]]]
+  if {[is_buffer [net_driver $net]]} {
+    incr clock_buffers
+  }
 }
+puts "Tree: $clock_buffers clock buffers, [llength $spine_cells] on the trunk and spine, [llength $macro_cells] + $delay_index at the macros"
 foreach entry [lrange [lsort -real -decreasing -index 1 $clock_nets] 0 4] {
   puts [format "Tree: clock net %s, %.0f um half perimeter, %d pins" {*}$entry]
 }

@@ -23,23 +23,32 @@ export CLONE_MAX_COPIES ?= 24
 export CLONE_MIN_INPUT_SLACK ?= 0.6
 export CLONE_FANOUT ?= 8
 # The copies of a gated register get a gate copy for at most this many
-export CLONE_GATE_SINKS ?= 6
+export CLONE_GATE_SINKS ?= 7
 export CLONE_TRUNK_BUFFER ?= sg13g2_buf_8
 export CLONE_LEAF_BUFFER ?= sg13g2_buf_4
 export CLONE_LEAF_INVERTER ?= sg13g2_inv_4
 
-# Clock tree: leaves of at most 8 sinks, the Liberty fanout limit
+# Clock distribution: a trunk from the pin to the middle of the core, a
+# spine halved until it has one tap for each of CTS_REGIONS regions, with
+# repeaters no more than CTS_TRUNK_STEP um apart
+export CTS_REGIONS ?= 8
+export CTS_TRUNK_BUFFER ?= sg13g2_buf_16
+export CTS_TRUNK_STEP ?= 450
+# Leaf trees from each tap: leaves of at most 8 sinks, the Liberty fanout limit
 export CTS_ROOT_BUFFER ?= sg13g2_buf_16
 export CTS_BUFFERS ?= sg13g2_buf_8 sg13g2_buf_16
 export CTS_CLUSTER_SIZE ?= 8
 export CTS_CLUSTER_DIAMETER ?= 60
 export CTS_BUF_DISTANCE ?= 200
-export CTS_BUFFER_OFFSET ?= 50
 export CTS_MAX_CLOCK_SLEW ?= 0.150
-# A leaf whose registers span more than this half perimeter (um) is split
+# A clock gate drives at most this many registers within the clock slew
+# limit at typical; a gate with more is copied at its register groups
+export CTS_GATE_FANOUT ?= 7
+# The clone stage's gate copies span at most this half perimeter (um)
 export CTS_LEAF_SPAN ?= 150
 # Macros are clocked this much before the register mean at slow (ns)
 export CTS_MACRO_ADVANCE ?= 0.3
+export CTS_MACRO_BUFFER ?= sg13g2_buf_8
 
 # Repair after the tree
 export HOLD_SLACK_MARGIN ?= 0.05
@@ -61,10 +70,6 @@ export DRT_ANTENNA_ROUNDS ?= 1
 export ECO_ANTENNA_ROUNDS ?= 4
 
 # ECO, extraction and fill
-# A macro whose clock pins see more than this slew at typical (ns) and lie
-# farther than this from their driver (um) gets a clock buffer beside them
-export ECO_MACRO_CLOCK_SLEW ?= 0.135
-export ECO_MACRO_CLOCK_REACH ?= 100
 # Margins (%) of the ECO's slew and capacitance repair, and the buffer
 # put at a driver that is still over its capacitance limit after it, with
 # the slow corner's capacitance raised by ECO_CAP_CHECK_MARGIN (%)
@@ -72,10 +77,6 @@ export ECO_SLEW_MARGIN ?= 10
 export ECO_CAP_MARGIN ?= 10
 export ECO_CAP_BUFFER ?= sg13g2_buf_4
 export ECO_CAP_CHECK_MARGIN ?= 20
-# Port registers clocked later than the mean by more than this (ns, slow)
-# get a clock buffer fed from the first buffer after their gate
-export ECO_PORT_SKEW_TARGET ?= 0.35
-export ECO_PORT_DEPTH ?= 4
 # Buffers that the ECO's slew and capacitance repair does not use
 export ECO_WEAK_REPEATERS ?= sg13g2_buf_1 sg13g2_buf_2
 export RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
@@ -112,7 +113,7 @@ endef
 define cts_stage
 @$(STAGE) cts $(FLOW_BUILD)/6_1_cts.odb \
   "$(FLOW_BUILD)/5_3_clone.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/corners.tcl $(POST_COMMON)" \
-  "$(call settings,CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_BUFFER_OFFSET CTS_LEAF_SPAN CTS_MAX_CLOCK_SLEW CTS_MACRO_ADVANCE MACRO_HALO) $(POST_THREAD_SETTING)" \
+  "$(call settings,CTS_REGIONS CTS_TRUNK_BUFFER CTS_TRUNK_STEP CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MAX_CLOCK_SLEW CTS_GATE_FANOUT CTS_MACRO_ADVANCE CTS_MACRO_BUFFER MACRO_HALO) $(POST_THREAD_SETTING)" \
   $(POST_OPENROAD) $(FLOW_DIR)/cts.tcl
 @$(STAGE) cts_repair $(FLOW_BUILD)/6_2_cts_repair.odb \
   "$(FLOW_BUILD)/6_1_cts.odb $(FLOW_DIR)/cts_repair.tcl $(POST_COMMON)" \
@@ -140,7 +141,7 @@ define eco_stage
   env ECO_STEP=extract $(POST_OPENROAD) $(FLOW_DIR)/eco.tcl
 @$(STAGE) eco $(FLOW_BUILD)/8_eco.odb \
   "$(FLOW_BUILD)/7_2_detail_route.odb $(FLOW_BUILD)/eco/slow.spef $(FLOW_BUILD)/eco/typ.spef $(FLOW_BUILD)/eco/fast.spef $(FLOW_DIR)/eco.tcl $(POST_COMMON)" \
-  "$(call settings,ECO_MACRO_CLOCK_SLEW ECO_MACRO_CLOCK_REACH ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_CAP_BUFFER ECO_CAP_CHECK_MARGIN ECO_WEAK_REPEATERS ECO_PORT_SKEW_TARGET ECO_PORT_DEPTH CTS_ROOT_BUFFER CTS_LEAF_SPAN MACRO_HALO ECO_SETUP_MAX_MISS ECO_HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_MAX_PASSES DRT_END_ITERATION ECO_ANTENNA_ROUNDS GRT_ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER) DRT_THREADS=$(DRT_THREADS)" \
+  "$(call settings,ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_CAP_BUFFER ECO_CAP_CHECK_MARGIN ECO_WEAK_REPEATERS ECO_SETUP_MAX_MISS ECO_HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_MAX_PASSES DRT_END_ITERATION ECO_ANTENNA_ROUNDS GRT_ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER) DRT_THREADS=$(DRT_THREADS)" \
   env ECO_STEP=repair $(DRT_OPENROAD) $(FLOW_DIR)/eco.tcl
 endef
 
