@@ -6,6 +6,8 @@ read_libraries
 read_db $build_dir/5_2_detail_place.odb
 read_sdc $flow_dir/blackcap_rms_$mode.sdc
 source $platform_dir/setRC.tcl
+source $flow_dir/wire_model.tcl
+set_wire_model
 set_routing_limits
 estimate_parasitics -placement
 set reports $build_dir/reports
