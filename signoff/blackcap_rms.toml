@@ -75,3 +75,14 @@ from = ["ring_rst_n"]
 to = ["u_ring_reset_sync.stage1", "u_ring_reset_sync.stage2"]
 modes = ["func"]
 reason = "asynchronous assertion, release through two ring_clk flip-flops; scan_mode bypasses it for the tester"
+
+# Release 1.1 targets: power at the workload at typical at least 20% below
+# release 1.0's 82.57 mW (run r10), and hold at sign-off with 10 ps to
+# spare in every corner and mode (release 1.0: +0.002 ns in run r4)
+[[goal]]
+figure = "power_mw"
+max = 66.0
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.010
