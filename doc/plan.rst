@@ -367,8 +367,10 @@ and ``runs/power-baseline.rst``):
   each issuing range on the copy or on a middle hit counted late after the
   copy (``copy_now | (late_count & counted_entry[i])``), each arriving range
   on its partner compare or the counted entry, the occupancy words on an
-  open or a write in their group, and the remaining flags on the copy, a
-  read in their group or a late count; 3,584 of its 3,888 flip-flops;
+  open or a write in their group; 3,520 of its 3,888 flip-flops. The
+  remaining flags stay on the free clock: their read load comes from
+  ``range_next``, about twelve gates deep, and missed setup as a gate
+  enable in trial t2 (``runs/gating-first.rst``);
 - outer bank: each row's occupancy on its clear or its write, 1,024
   flip-flops under 256 gates (0.10% of cycles);
 - event control: the queue pointers, the entry tags and the start and

@@ -475,12 +475,20 @@ module bc_pair_search (
   assign read_entry = {{(HITS - 1){1'b0}}, range_next & read_tree[0].valid} << read_tree[0].middle;
   assign late_keep = late_count & ~(range_next & ~read_tree[0].valid);
 
+  // The remaining flags stay on the free clock: a read's load comes from
+  // range_next, about twelve gates deep through the seed generator, and as
+  // a gate enable it missed setup by 0.194 ns in trial t2. They load in 16%
+  // of the workload's cycles.
   always_comb begin
     if (copy_now) begin
       remaining_next = nonempty_next & middle_held;
     end else begin
       remaining_next = (remaining & ~read_entry) | ({HITS{late_keep}} & counted_entry & nonempty_next);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    remaining <= remaining_next;
   end
 
   // gate the clock of each entry's words and ranges
@@ -622,37 +630,24 @@ module bc_pair_search (
     assign issuing_last[index] = issuing_last_bound;
   end
 
-  // gate the clock of the held and remaining bits in groups of six
+  // gate the clock of the held bits in groups of six
   localparam int GROUP = 6;
   localparam int GROUPS = (HITS + GROUP - 1) / GROUP;
 
   for (genvar group = 0; group < GROUPS; group++) begin : g_group
     localparam int LOW = group * GROUP;
     localparam int HIGH = (LOW + GROUP < HITS) ? LOW + GROUP - 1 : HITS - 1;
-    localparam logic [HITS-1:0] BELOW = (HITS'(1) << LOW) - HITS'(1);
 
     logic            inner_held_load;
     logic            middle_held_load;
-    logic            remaining_load;
     logic            inner_held_clk;
     logic            middle_held_clk;
-    logic            remaining_clk;
     logic [HIGH:LOW] inner_held_bits;
     logic [HIGH:LOW] middle_held_bits;
-    logic [HIGH:LOW] remaining_bits;
 
     // load the held bits on an open or a write
     assign inner_held_load = opened | (|inner_write[HIGH:LOW]);
     assign middle_held_load = opened | (|middle_write[HIGH:LOW]);
-
-    // load the remaining bits on a copy, a read or a late count
-    // The tree reads the lowest remaining entry, so read_entry is set in
-    // this group only while range_next is high and the lowest remaining bit
-    // is here. late_keep is widened to late_count, because with late_keep
-    // low the read is empty and the bits reload their own value. range_next
-    // comes from the read tree through the seed generator, about twelve
-    // gates deep.
-    assign remaining_load = copy_now | (range_next & (|remaining[HIGH:LOW]) & ~(|(remaining & BELOW))) | (late_count & (|counted_entry[HIGH:LOW]));
 
     bc_clock_gate u_inner_held_gate (
       .clk(clk),
@@ -666,13 +661,6 @@ module bc_pair_search (
       .enable(middle_held_load),
       .scan_en(scan_en),
       .gated_clk(middle_held_clk)
-    );
-
-    bc_clock_gate u_remaining_gate (
-      .clk(clk),
-      .enable(remaining_load),
-      .scan_en(scan_en),
-      .gated_clk(remaining_clk)
     );
 
     always_ff @(posedge inner_held_clk or negedge rst_n) begin
@@ -691,13 +679,8 @@ module bc_pair_search (
       end
     end
 
-    always_ff @(posedge remaining_clk) begin
-      remaining_bits <= remaining_next[HIGH:LOW];
-    end
-
     assign inner_held[HIGH:LOW] = inner_held_bits;
     assign middle_held[HIGH:LOW] = middle_held_bits;
-    assign remaining[HIGH:LOW] = remaining_bits;
   end
 
   assign table_valid = issuing_valid;

@@ -1,0 +1,52 @@
+Clock gating: first builds of the gated RTL
+===========================================
+
+Two builds of the gated RTL were taken through the flow in trial folders,
+each from an empty build folder. Neither is a release build, and sign-off
+was run on them only in part (``signoff run signoff/blackcap_rms.toml
+--only power,slack,clocks,electrical``).
+
+Trial t2: commit 0c5c240, the gated RTL with release 1.0's tree stage
+-----------------------------------------------------------------------
+
+The flow of commit 0c5c240 keeps release 1.0's tree stage (the tree
+builder, post-processed) and the routed ECO's clock steps; the clone stage
+already copies gates with gated register copies. 949 gates in the RTL, 973
+after the clone stage's gate copies.
+
+==================================  ==================  ==================
+figure                              release 1.0 (r10)   t2
+==================================  ==================  ==================
+power at the workload, typical      82.57 mW            55.54 mW
+  clock group                       41.72 mW            35.27 mW
+  sequential                        33.49 mW            13.17 mW
+  combinational                     4.51 mW             4.24 mW
+  macros                            2.85 mW             2.85 mW
+clock network (tree, wire, sinks)   76.08 mW            48.67 mW
+clock buffers and inverters; gates  2,322; 13           5,509; 973
+clock wire                          237,927 um          187,785 um
+registers behind a gate             2,056 of 9,233      7,037 of 9,272
+register latency at slow, least /   2.463 / 3.020 /     2.668 / 3.150 /
+mean / most                         3.649 ns            3.626 ns
+spread                              1.187 ns            0.959 ns
+setup at slow (sign-off)            +0.221 ns           -0.194 ns
+hold, every corner and mode         +0.003 ns           +0.030 ns
+electrical; clocks                  pass; pass          19 of 19; 16 of 16
+final standard cells                75,655              71,273
+==================================  ==================  ==================
+
+The power, latency and clock-cell figures come from ``make
+power-breakdown``, ``make clock-latency`` and ``make clock-cells`` on the
+sign-off run's files; the clock cells of the detailed-route and final
+databases are equal in t2. Setup misses on 13 endpoints, all on the
+pair search's ``remaining`` flags: the enable of their gates comes from
+``range_next``, about twelve gates deep through the seed generator, and the
+worst path ends at ``u_pair_search/g_group[10].u_remaining_gate/u_cell/GATE``
+(-0.194 ns) through an ``sg13g2_o21ai_1`` that drives 137 fF at 1.32 ns
+of slew. The ``remaining`` flags load in 16% of the workload's cycles and
+their clock cost was 0.48 mW in the baseline, so they went back to the
+free clock in the RTL after this trial.
+
+The tree builder gives each gated net a tree of its own: t2 has 5,509
+clock buffers against 2,322 in release 1.0, and 2,662 of them are leaf
+buffers below gates of six or seven registers.
