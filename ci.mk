@@ -65,10 +65,12 @@ signoff: gds
 
 # The project's own checks on the final build: chain flush and latency on the
 # final netlist, the four-state and scan-capture checks on the RTL, the
-# floorplan, utilization and scan check on the final database, and the
-# cloned-register list from it. The engine stage report is part of gds.
-signoff-own: chain-flush netlist-latency xcheck scan-capture check-final cloned-registers
-	@echo "signoff-own: 6 passed, 0 failed"
+# floorplan, utilization and scan check on the final database, the
+# cloned-register list from it, the views read with their parasitics, the
+# register latency spread at slow and the clock cells before and after the
+# routed ECO. The engine stage report is part of gds.
+signoff-own: chain-flush netlist-latency xcheck scan-capture check-final cloned-registers check-views clock-latency clock-cells
+	@echo "signoff-own: 9 passed, 0 failed"
 
 # Floorplan, utilization and scan check on the final database
 check-final:

@@ -61,4 +61,11 @@ r4     5b338d9/     routed, ECO,    +0.216       0.0           +0.002      0    
        3a0d4fc      sign-off                                                                             :doc:`closure-fourth`
 r10    ee6eb43      routed, ECO,    +0.221       0.0           +0.003      0         0      1.349        :doc:`power-baseline`
                     sign-off
+c0     ee6eb43 db/  global route    +0.080       0.0           +0.029      0         n/a    n/a          :doc:`clock-distribution`
+       1.0 tree
+c1     ee6eb43 db/  global route    +0.086       0.0           +0.051      0         n/a    n/a          :doc:`clock-distribution`
+       b075216
+t2     0c5c240      routed, ECO,    -0.194       n/a           +0.030      0         n/a    n/a          :doc:`gating-first`
+                    sign-off in
+                    part
 =====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================
