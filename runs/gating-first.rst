@@ -50,3 +50,35 @@ free clock in the RTL after this trial.
 The tree builder gives each gated net a tree of its own: t2 has 5,509
 clock buffers against 2,322 in release 1.0, and 2,662 of them are leaf
 buffers below gates of six or seven registers.
+
+Trial t3: the gated RTL with the designed distribution
+------------------------------------------------------
+
+Trial t3 ran the flow of commit b075216 (the designed distribution,
+``CTS_GATE_FANOUT`` = 7, the ECO without clock steps) on the RTL of commit
+0c5c240, which still gates the ``remaining`` flags. The tree stage copied
+418 of the 973 gates at their register groups (1,100 copies, 2,073 gates).
+
+==================================  ==================  ==================
+figure                              release 1.0 (r10)   t3
+==================================  ==================  ==================
+power at the workload, typical      82.57 mW            50.25 mW
+setup at slow (sign-off)            +0.221 ns           +0.031 ns
+hold, every corner and mode         +0.003 ns           +0.021 ns
+electrical                          19 of 19            19 of 19
+clocks                              16 of 16            14 of 16
+global route, setup / hold at fast  +0.080 / +0.029 ns  +0.106 / +0.051 ns
+tree stage latency at slow          n/a                 2.439 to 3.312 ns
+final standard cells                75,655              67,113
+==================================  ==================  ==================
+
+Sign-off's clock slew check fails at typical in both modes: 342 of 9,271
+clock pins over 150 ps, the worst 516.62 ps at
+``u_pair_search/g_group[10].remaining_bits[62]$_DFF_P_/CLK``. The cause is
+not yet traced. Repair cells such as
+``u_pair_search/g_entry[36].u_inner_gate_hi/wire7834`` carry a gate's
+name, which suggests that repair buffered nets behind the gates as data
+nets; this is to be checked on t3's databases. The sign-off goals were not
+judged in this run: ``--only`` left out the bench that gives two of their
+figures. The power (50.25 mW) is under the goal of 66.0 mW and the hold
+(+0.021 ns) over 0.010 ns, but t3 is not signed off.

@@ -68,4 +68,7 @@ c1     ee6eb43 db/  global route    +0.086       0.0           +0.051      0    
 t2     0c5c240      routed, ECO,    -0.194       n/a           +0.030      0         n/a    n/a          :doc:`gating-first`
                     sign-off in
                     part
+t3     0c5c240/     routed, ECO,    +0.031       n/a           +0.021      0         n/a    n/a          :doc:`gating-first`
+       b075216      sign-off in
+                    part
 =====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================
