@@ -266,8 +266,10 @@ foreach net $spine_nets {
 # copied, one copy for each group of nearby registers, on the
 # same enable and test enable. So every gate drives its registers
 # directly, within the clock slew limit, and stands in the tree where a
-# leaf buffer would. The gate keeps the group nearest to it, and each gate
-# moves to the middle of its group.
+# leaf buffer would. The gate keeps the group nearest to it, and each gate,
+# copied or not, moves to the middle of its group: in an earlier build a gate
+# that placement had left 485 um from its four registers gave them 517 ps of
+# clock slew at typical.
 proc groups_of {iterms size span} {
   set xs {}
   set ys {}
@@ -303,6 +305,7 @@ proc middle_of {iterms} {
 set span [expr {$::env(CTS_CLUSTER_DIAMETER) * $dbu}]
 set copies 0
 set split_gates 0
+set moved_gates 0
 foreach iterm $gates {
   set gate [$iterm getInst]
   set gated_net [[output_iterm $gate] getNet]
@@ -315,13 +318,14 @@ foreach iterm $gates {
   }
   if {!$only_registers} continue
   set groups [groups_of $loads $::env(CTS_GATE_FANOUT) $span]
-  if {[llength $groups] == 1} continue
   lassign [center $gate] gate_x gate_y
   set ranked [lsort -real -index 0 [lmap group $groups {
     lassign [middle_of $group] x y
     list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $group
   }]]
   place_at $gate {*}[middle_of [lindex $ranked 0 1]]
+  incr moved_gates
+  if {[llength $groups] == 1} continue
   foreach entry [lrange $ranked 1 end] {
     set group [lindex $entry 1]
     set copy [odb::dbInst_create $block [$gate getMaster] clock_gate_$copies]
@@ -346,7 +350,7 @@ foreach iterm $gates {
   }
   incr split_gates
 }
-puts "Distribution: $split_gates gates given $copies copies at their register groups, [llength $gates] gates in all"
+puts "Distribution: $moved_gates gates moved to their register groups, $split_gates of them given $copies copies, [llength $gates] gates in all"
 
 # Move each register and clock gate to the tap of its region
 # The macros stay on the clock pin's net while the leaf trees are built.
@@ -389,6 +393,82 @@ clock_tree_synthesis \
 foreach inst $spine_cells {
   $inst setPlacementStatus PLACED
 }
+
+# Split the leaf nets whose far loads see a slow clock edge
+# The builder's sink clustering can leave a few far loads on a leaf: in an
+# earlier build one leaf clocked five gates and, 190 um from them, two or
+# three more, which saw up to 240 ps of clock slew at typical. Once the
+# trees are built, each leaf net whose loads, all registers and gates, see
+# more than CTS_LEAF_SPLIT_SLEW at typical with placement parasitics is cut
+# into groups of loads within CTS_LEAF_SPLIT_SPAN um of half perimeter. The
+# group nearest the leaf buffer stays on it; each other group gets a copy
+# of the leaf buffer at its middle, fed from the leaf buffer's input net,
+# so the copy stands at the same level of the tree. A copy is added only
+# while that input net stays within the fanout limit of 8. Most leaves span
+# over 120 um and are left alone, since a buffer drives them well within
+# the limit.
+proc pin_slew {pin corner} {
+  sta::redirect_string_begin
+  report_slews -corner $corner $pin
+  set text [sta::redirect_string_end]
+  set worst 0.0
+  foreach {-> value} [regexp -all -inline {[0-9.]+:([0-9.]+)} $text] {
+    set worst [expr {max($worst, $value)}]
+  }
+  return $worst
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set split_span [expr {$::env(CTS_LEAF_SPLIT_SPAN) * $dbu}]
+set leaf_copies 0
+set leaf_skipped 0
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [net_driver $net]
+  if {![is_buffer $driver] || [lsearch -exact $spine_cells $driver] >= 0} continue
+  lappend leaf_nets [list [$net getName] $net $driver]
+}
+foreach entry [lsort -index 0 $leaf_nets] {
+  lassign $entry name net driver
+  set loads [net_loads $net]
+  set leaf 1
+  foreach load $loads {
+    if {[[$load getInst] isBlock] || [is_buffer [$load getInst]]} {
+      set leaf 0
+    }
+  }
+  if {!$leaf || [llength $loads] < 2} continue
+  set worst 0.0
+  foreach load $loads {
+    set worst [expr {max($worst, [pin_slew [iterm_pin $load] typ])}]
+  }
+  if {$worst <= $::env(CTS_LEAF_SPLIT_SLEW)} continue
+  set groups [groups_of $loads $::env(CTS_CLUSTER_SIZE) $split_span]
+  if {[llength $groups] == 1} continue
+  lassign [center $driver] driver_x driver_y
+  set ranked [lsort -real -index 0 [lmap group $groups {
+    lassign [middle_of $group] x y
+    list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $group
+  }]]
+  set upper [[input_iterm $driver] getNet]
+  foreach entry [lrange $ranked 1 end] {
+    if {[llength [net_loads $upper]] >= 8} {
+      incr leaf_skipped
+      puts "Distribution: leaf net $name keeps a far group, since [$upper getName] has 8 loads"
+      continue
+    }
+    set group [lindex $entry 1]
+    lassign [add_buffer [[$driver getMaster] getName] clock_leaf_$leaf_copies $upper {*}[middle_of $group]] copy copy_net
+    foreach load $group {
+      $load disconnect
+      $load connect $copy_net
+    }
+    incr leaf_copies
+  }
+  puts [format "Distribution: leaf net %s, %.3f ns at typical, split in %d groups" $name $worst [llength $groups]]
+}
+puts "Distribution: $leaf_copies leaf buffer copies at far load groups, $leaf_skipped groups left on their leaf"
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 

@@ -23,7 +23,7 @@ export CLONE_MAX_COPIES ?= 24
 export CLONE_MIN_INPUT_SLACK ?= 0.6
 export CLONE_FANOUT ?= 8
 # The copies of a gated register get a gate copy for at most this many
-export CLONE_GATE_SINKS ?= 7
+export CLONE_GATE_SINKS ?= 5
 export CLONE_TRUNK_BUFFER ?= sg13g2_buf_8
 export CLONE_LEAF_BUFFER ?= sg13g2_buf_4
 export CLONE_LEAF_INVERTER ?= sg13g2_inv_4
@@ -41,9 +41,16 @@ export CTS_CLUSTER_SIZE ?= 8
 export CTS_CLUSTER_DIAMETER ?= 60
 export CTS_BUF_DISTANCE ?= 200
 export CTS_MAX_CLOCK_SLEW ?= 0.150
+# A leaf net with a load over CTS_LEAF_SPLIT_SLEW at typical (ns, placement
+# parasitics, 30 ps below the limit since sign-off read up to a third more
+# pins over it in trial t3) is split in groups of this half perimeter (um)
+export CTS_LEAF_SPLIT_SLEW ?= 0.120
+export CTS_LEAF_SPLIT_SPAN ?= 120
 # A clock gate drives at most this many registers within the clock slew
-# limit at typical; a gate with more is copied at its register groups
-export CTS_GATE_FANOUT ?= 7
+# limit at typical; a gate with more is copied at its register groups.
+# Trial t3's sign-off at typical read at most 113 ps on five registers
+# within 60 um, and up to 188 ps on seven (runs/gating-first.rst).
+export CTS_GATE_FANOUT ?= 5
 # The clone stage's gate copies span at most this half perimeter (um)
 export CTS_LEAF_SPAN ?= 150
 # Macros are clocked this much before the register mean at slow (ns)
@@ -113,7 +120,7 @@ endef
 define cts_stage
 @$(STAGE) cts $(FLOW_BUILD)/6_1_cts.odb \
   "$(FLOW_BUILD)/5_3_clone.odb $(FLOW_DIR)/cts.tcl $(FLOW_DIR)/corners.tcl $(POST_COMMON)" \
-  "$(call settings,CTS_REGIONS CTS_TRUNK_BUFFER CTS_TRUNK_STEP CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MAX_CLOCK_SLEW CTS_GATE_FANOUT CTS_MACRO_ADVANCE CTS_MACRO_BUFFER MACRO_HALO) $(POST_THREAD_SETTING)" \
+  "$(call settings,CTS_REGIONS CTS_TRUNK_BUFFER CTS_TRUNK_STEP CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUF_DISTANCE CTS_MAX_CLOCK_SLEW CTS_LEAF_SPLIT_SLEW CTS_LEAF_SPLIT_SPAN CTS_GATE_FANOUT CTS_MACRO_ADVANCE CTS_MACRO_BUFFER MACRO_HALO) $(POST_THREAD_SETTING)" \
   $(POST_OPENROAD) $(FLOW_DIR)/cts.tcl
 @$(STAGE) cts_repair $(FLOW_BUILD)/6_2_cts_repair.odb \
   "$(FLOW_BUILD)/6_1_cts.odb $(FLOW_DIR)/cts_repair.tcl $(POST_COMMON)" \

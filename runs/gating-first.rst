@@ -82,3 +82,43 @@ nets; this is to be checked on t3's databases. The sign-off goals were not
 judged in this run: ``--only`` left out the bench that gives two of their
 figures. The power (50.25 mW) is under the goal of 66.0 mW and the hold
 (+0.021 ns) over 0.010 ns, but t3 is not signed off.
+
+The clock slew failure, traced
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+t3's final database was read with sign-off's typical parasitics and the
+func constraints, and the slew at every clock pin was listed with the cell
+that drives its net. 349 pins are over 150 ps (sign-off counts 342 of its
+own set). Every one is behind a clock gate's output or a leaf buffer; repair
+buffered no gated net (no gated net has a load that is not a register).
+The gates were grouped by their register count and by the half perimeter
+of the gate and its registers:
+
+==========  ========  ==================  ==========================
+registers   gates     slew at typical     gates over 150 ps
+==========  ========  ==================  ==========================
+1 to 3      1,615     38 to 118 ps        0
+4           372       at most 128 ps      1 (the far gate below)
+5           14        at most 113 ps      0
+6           262       at most 155 ps      5
+7           199       at most 188 ps      44
+==========  ========  ==================  ==========================
+
+There are three causes:
+
+- A gate with 6 or 7 registers is past the limit once its wire is added:
+  ``CTS_GATE_FANOUT`` was 7.
+- ``u_pair_search/g_group[10].u_remaining_gate`` stayed where placement had
+  put it, 485 um from its four registers (517 ps): the tree stage moved
+  only the gates that it copied. This gate is gone from the RTL since
+  commit de1c578, but the fault was in the tree stage.
+- Three leaf nets of the eighth tap each clocked five gates and, 190 um
+  from them, two or three gate copies at the outer ingest's register
+  copies (160 to 240 ps at those gates' clock pins).
+
+The tree stage now moves every gate to the middle of its registers, gives a
+gate at most 5 registers (``CTS_GATE_FANOUT``, and ``CLONE_GATE_SINKS`` in
+the clone stage), and splits a leaf net whose loads span more than
+``CTS_LEAF_SPLIT_SPAN`` = 120 um with a copy of its leaf buffer at each far
+group (flow/cts.tcl). The tree stage's own report had shown the fault: 254
+pins over 150 ps at typical with placement parasitics.
