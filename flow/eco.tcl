@@ -140,6 +140,12 @@ if {!$fix_setup && !$fix_hold && !$fix_electrical} {
 }
 
 # Repair on the extracted parasitics
+# The nets that exist now have extracted parasitics; the ones made from
+# here on are noted by their absence from this list.
+set nets_before [dict create]
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] 1
+}
 if {$fix_electrical} {
   # The nets that repair makes have no extracted parasitics, so it sizes
   # their repeaters for no wire: in r3's first ECO an sg13g2_buf_1
@@ -150,12 +156,65 @@ if {$fix_electrical} {
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
   unset_dont_use $weak
 }
-if {$fix_setup} {
-  repair_timing -setup -setup_margin 0.0 -skip_gate_cloning \
+# Pins are not swapped: a swap moves pins between extracted nets, whose
+# parasitics then no longer match the netlist (STA-1651) and are timed
+# without wire. In the first closing build of release 1.1 the ECO read
+# +0.040 ns after four swaps, and sign-off -0.079 ns on a path through
+# one of them (u_pair_search/_16739_, an sg13g2_nor3_2 at 1.25 ns of slew).
+proc repair_setup {} {
+  repair_timing -setup -setup_margin 0.0 -skip_gate_cloning -skip_pin_swap \
     -repair_tns $::env(REPAIR_TNS_PERCENT) -max_passes $::env(REPAIR_MAX_PASSES)
+}
+if {$fix_setup} {
+  repair_setup
 }
 if {$fix_hold} {
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+}
+
+# Time the new nets with a wire estimate
+# A net that the repair made has no extracted parasitics. Each gets a wire
+# capacitance of ECO_WIRE_CAP fF per um of its pins' half perimeter, scaled
+# as the slow extraction is for setup and as the fast one for hold; the routed wire of release 1.0's
+# nets extracts at 0.18 to 0.21 fF/um (flow/wire_model.tcl). Setup and
+# hold are then read again and repaired again where they miss, for at most
+# ECO_ESTIMATE_ROUNDS rounds.
+proc estimate_new_nets {} {
+  global block nets_before capacitance_scale
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set count 0
+  set length 0.0
+  foreach net [$block getNets] {
+    if {[dict exists $nets_before [$net getName]]} continue
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set box [$net getTermBBox]
+    set span [expr {double([$box dx] + [$box dy]) / $dbu}]
+    set iterms [$net getITerms]
+    if {[llength $iterms] == 0} continue
+    set sta_net [get_nets -of_objects [sta::find_pin [[lindex $iterms 0] getName]]]
+    if {$sta_net eq ""} continue
+    # set_load has no corner: setup reads the slow scale, hold the fast one
+    set wire [expr {$span * $::env(ECO_WIRE_CAP) * 1e-3}]
+    set_load -max [expr {$wire * [dict get $capacitance_scale slow]}] $sta_net
+    set_load -min [expr {$wire * [dict get $capacitance_scale fast]}] $sta_net
+    incr count
+    set length [expr {$length + $span}]
+  }
+  puts [format "ECO: %d new nets timed with %.0f um of estimated wire" $count $length]
+}
+for {set round 1} {$round <= $::env(ECO_ESTIMATE_ROUNDS)} {incr round} {
+  estimate_new_nets
+  set slack [worst_slack -corner slow -max]
+  set hold [tcl::mathfunc::min {*}[lmap corner [flow_corners] {worst_slack -corner $corner -min}]]
+  puts [format "ECO: round %d, with the new nets' wire estimated, setup WNS %.3f ns at slow; hold WNS %.3f ns over the corners" \
+    $round $slack $hold]
+  if {$slack >= 0 && $hold >= 0} break
+  if {$slack < 0} {
+    repair_setup
+  }
+  if {[tcl::mathfunc::min {*}[lmap corner [flow_corners] {worst_slack -corner $corner -min}]] < 0} {
+    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  }
 }
 
 reconnect_diodes

@@ -89,6 +89,10 @@ export ECO_WEAK_REPEATERS ?= sg13g2_buf_1 sg13g2_buf_2
 export RCX_RULES ?= $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 export ECO_SETUP_MAX_MISS ?= 2.0
 export ECO_HOLD_MARGIN ?= 0.05
+# New nets of the ECO are timed with this wire capacitance (fF per um of
+# half perimeter), for at most ECO_ESTIMATE_ROUNDS rounds of repair
+export ECO_WIRE_CAP ?= 0.21
+export ECO_ESTIMATE_ROUNDS ?= 3
 export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # Finish from the ECO's database; FINISH_FROM=7_2_detail_route leaves the ECO out
@@ -148,7 +152,7 @@ define eco_stage
   env ECO_STEP=extract $(POST_OPENROAD) $(FLOW_DIR)/eco.tcl
 @$(STAGE) eco $(FLOW_BUILD)/8_eco.odb \
   "$(FLOW_BUILD)/7_2_detail_route.odb $(FLOW_BUILD)/eco/slow.spef $(FLOW_BUILD)/eco/typ.spef $(FLOW_BUILD)/eco/fast.spef $(FLOW_DIR)/eco.tcl $(POST_COMMON)" \
-  "$(call settings,ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_CAP_BUFFER ECO_CAP_CHECK_MARGIN ECO_WEAK_REPEATERS ECO_SETUP_MAX_MISS ECO_HOLD_MARGIN REPAIR_TNS_PERCENT REPAIR_MAX_PASSES DRT_END_ITERATION ECO_ANTENNA_ROUNDS GRT_ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER) DRT_THREADS=$(DRT_THREADS)" \
+  "$(call settings,ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_CAP_BUFFER ECO_CAP_CHECK_MARGIN ECO_WEAK_REPEATERS ECO_SETUP_MAX_MISS ECO_HOLD_MARGIN ECO_WIRE_CAP ECO_ESTIMATE_ROUNDS REPAIR_TNS_PERCENT REPAIR_MAX_PASSES DRT_END_ITERATION ECO_ANTENNA_ROUNDS GRT_ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER) DRT_THREADS=$(DRT_THREADS)" \
   env ECO_STEP=repair $(DRT_OPENROAD) $(FLOW_DIR)/eco.tcl
 endef
 
