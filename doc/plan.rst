@@ -404,10 +404,15 @@ The distribution of ``trig_clk`` is built in the tree stage
   spine nets carry a rule of double width and spacing;
 - leaf trees from each tap, built by the tree builder on the tap nets, with
   leaves of at most 8 sinks, the Liberty fanout limit;
-- each clock gate at its registers, as a sink of its region's tree: a gate
-  with more than ``CTS_GATE_FANOUT`` registers, or with registers more than
-  60 um apart, is copied at each register group, on the same enable and
-  test enable nets, and drives its registers directly;
+- each clock gate at the middle of its registers, as a sink of its
+  region's tree: a gate with more than ``CTS_GATE_FANOUT`` (5) registers,
+  or with registers more than 60 um apart, is copied at each register
+  group, on the same enable and test enable nets, and drives its registers
+  directly (trial t3 read up to 188 ps of clock slew at typical on gates
+  of seven registers, ``runs/gating-first.rst``);
+- a leaf net on which a load sees more than ``CTS_LEAF_SPLIT_SLEW`` (120
+  ps) at typical with placement parasitics is split, with a copy of its
+  leaf buffer at each far group of loads;
 - each macro fed from a tap by a run of its own, whose last buffer stands
   beside its clock pins, with the delay buffers that bring it nearest
   ``CTS_MACRO_ADVANCE`` (0.3 ns) before the register mean at slow.

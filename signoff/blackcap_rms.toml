@@ -86,3 +86,24 @@ max = 66.0
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.010
+
+# Hand-off views: the committed copies equal the ones that the build writes
+[[rebuilt]]
+committed = "views/blackcap_rms.lef"
+built = "build/flow/views/blackcap_rms.lef"
+
+[[rebuilt]]
+committed = "views/blackcap_rms_func.sdc"
+built = "build/flow/views/blackcap_rms_func.sdc"
+
+[[rebuilt]]
+committed = "views/blackcap_rms_shift.sdc"
+built = "build/flow/views/blackcap_rms_shift.sdc"
+
+[[rebuilt]]
+committed = "views/blackcap_rms_slow.lib"
+built = "build/flow/views/blackcap_rms_slow.lib"
+
+[[rebuilt]]
+committed = "views/blackcap_rms_fast.lib"
+built = "build/flow/views/blackcap_rms_fast.lib"

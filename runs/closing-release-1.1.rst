@@ -1,0 +1,92 @@
+Closing release 1.1: builds t4a, t4 and r11
+===========================================
+
+These runs close release 1.1 at release 1.0's outline (die 3,592.64 x
+915.86 um). All three run the RTL of commit de1c578 (the pair search's
+``remaining`` flags on the free clock) at 8 threads for the stages after
+placement and 14 for detailed routing. Power is sign-off's ``power_mw`` at
+the workload at typ_1p20V_25C; setup is at slow_1p08V_125C with the
+constraints' derates and uncertainty; hold is the least over every corner
+and mode.
+
+Build t4a: the tree stage of commit 58afd9a
+-------------------------------------------
+
+t4a ran ``make gds`` of commit 58afd9a from an empty build folder. Its
+tree stage has the fixes traced on trial t3 (``runs/gating-first.rst``):
+every gate at the middle of its registers, at most 5 registers a gate, and
+a leaf net split where a load sees more than 120 ps at typical.
+
+- The tree stage moved all 965 gates of the netlist to their register
+  groups and gave 765 of them 1,477 copies: 2,442 gates, at most 5
+  registers and 60 um of register span each (555 gates drive 1 register,
+  844 drive 2, 160 drive 3, 168 drive 4 and 715 drive 5). No leaf net
+  needed a split. The stage's own estimate at typical read a worst clock
+  slew of 0.180 ns, at ``u_handshake/ring_rdata[17]`` on ``ring_clk``.
+- Global route: setup -0.516 ns before repair, +0.092 ns after it, -0.105
+  ns with the antenna diodes; hold at fast +0.051 ns; no overflow.
+- Detailed routing: 0 markers after one antenna round (1,767 s).
+- A sign-off run of the groups electrical, slack, power and clocks on
+  the final layout (``--only``): electrical 19 of 19, clocks 16 of 16,
+  power 54.457 mW, hold +0.037 ns, but setup **-0.079 ns** at
+  ``u_pair_search/remaining[52]`` to ``remaining[30]``, 3 endpoints.
+
+The failing path passes ``u_pair_search/_16739_``, an ``sg13g2_nor3_2``
+that drives 127 fF at 1.25 ns of slew. The ECO had read +0.040 ns after
+resizing two cells and swapping the pins of four, one of them
+``_16739_``. A swap moves pins between extracted nets. The parasitics of
+those nets then no longer match the netlist (STA-1651 in the ECO log), so
+the ECO timed them without wire.
+
+Build t4: the ECO of commit b63509c on t4a's routed database
+------------------------------------------------------------
+
+Commit b63509c changes only the ECO (``flow/eco.tcl``): repair swaps no
+pins, and every net that the ECO makes gets a wire capacitance of 0.21 fF
+per um of its pins' half perimeter, with up to three rounds of setup and
+hold repair on that estimate. ``make gds`` in t4a's folder redid the
+extraction and the stages after it. The stages before are the same
+content at both commits, and a clean build of b63509c (r11 below) wrote
+byte-identical databases up to the tree stage.
+
+ECO log: setup -0.113 ns before; the 19 nets made by the electrical repair
+carry 15,574 um of estimated wire; round 1 read -0.103 ns with that wire,
+round 2 +0.015 ns; 37 drivers over their capacitance limit buffered with
+the diodes back on; 56 cells added.
+
+A sign-off run of electrical, slack, power and clocks (``--only``) on the
+final layout:
+
+=====================================  ==================  ==================
+figure                                 release 1.0 (r10)   t4
+=====================================  ==================  ==================
+power at the workload, typical         82.570 mW           54.467 mW
+- clock                                41.718 mW           33.771 mW
+- sequential                           33.491 mW           13.748 mW
+- combinational                        4.509 mW            4.091 mW
+- macro                                2.852 mW            2.857 mW
+setup at slow (func)                   +0.221 ns           +0.038 ns
+setup at slow (shift)                  n/a                 +1.242 ns
+hold, least over corners and modes     +0.003 ns           +0.041 ns (fast,
+                                                           func)
+clock slew at typical                  85.6 ps (r4)        139.5 ps
+port skew                              0.479 ns (r4)       0.210 ns
+electrical                             19 of 19            19 of 19
+clocks                                 16 of 16            16 of 16
+final standard cells                   75,655              67,935
+final standard-cell area               n/a                 1,287,957 um2
+=====================================  ==================  ==================
+
+Power falls 34.0% from release 1.0, against the target of 20%. The
+sequential group falls most (33.49 to 13.75 mW), since the gated
+registers' clock pins no longer toggle on most cycles.
+
+The tree stage's latency at slow with placement parasitics is 2.430 to
+3.005 ns (mean 2.798 ns); the regions' means lie between 2.639 and 2.902
+ns, and the skew within a region between 0.253 and 0.468 ns.
+
+The engine stage report (``make stages``) of t4 gives s1 3.268 ns of
+slack (0.285 ns in release 1.0's rebuild of 3274686). Its worst path now
+starts at a register copy, ``u_seed_gen/issue_row_addr[6]$_DFFE_PP__clone_2``,
+and no longer at a chain of eight buffers. The tightest stage is s2, the
+outer macro's read into ``u_row_path`` (0.984 ns).
