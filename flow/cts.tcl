@@ -245,20 +245,15 @@ set tap_nets {}
 foreach node [lsort -real -index 1 $nodes] {
   lappend tap_nets [lindex $node 0]
 }
-set spine_nets {}
-foreach inst $spine_cells {
-  lappend spine_nets [[$inst findITerm X] getNet]
-}
 puts [format "Distribution: %d taps at y = %.0f um, %d trunk and spine buffers, %.0f um regions" \
   $regions [expr {$spine_y / $dbu}] [llength $spine_cells] [expr {$region_width / $dbu}]]
 
-# Give the trunk and the spine wires of double width and spacing
-create_ndr -name clock_trunk -width {*2} -spacing {*2}
-set rule [$block findNonDefaultRule clock_trunk]
-foreach net $spine_nets {
-  if {[lsearch -exact $tap_nets $net] >= 0} continue
-  $net setNonDefaultRule $rule
-}
+# The trunk and spine keep the default wire width and spacing
+# With a rule of double width and spacing on these nets, build t4's
+# detailed routing left 8 of them open (each buffer's Metal1 input pin
+# not reached) and broke Metal3's minimum area 14 times, while the router
+# reported no marker; sign-off's routing, LVS and parasitics checks failed
+# on them (runs/closing-release-1.1.rst).
 
 # Give each clock gate at most CTS_GATE_FANOUT registers, at its registers
 # A gate whose registers are all on its own output and number more than
