@@ -90,3 +90,83 @@ slack (0.285 ns in release 1.0's rebuild of 3274686). Its worst path now
 starts at a register copy, ``u_seed_gen/issue_row_addr[6]$_DFFE_PP__clone_2``,
 and no longer at a chain of eight buffers. The tightest stage is s2, the
 outer macro's read into ``u_row_path`` (0.984 ns).
+
+Run r11: a clean build of commit b63509c
+----------------------------------------
+
+r11 was ``make signoff`` of commit b63509c in a fresh clone with an empty
+build folder, started while t4's ECO ran, to serve as the release build and
+as the second build of one commit. Its synthesized netlist and its
+databases through the clone and tree stages (``5_3_clone.odb``,
+``6_1_cts.odb``) are byte-identical to t4's, and so are the tree stage's
+report lines. It was stopped in its ECO when t4's sign-off found the open
+trunk and spine nets below, since it would have repeated them. The LEF and
+SDC of two complete builds of one commit are therefore not yet compared.
+
+t4's full sign-off run
+----------------------
+
+A full ``signoff run`` on t4's build folder (``--out`` of its own, outside
+the project's parent folder, so the lock check had nothing to compare) ended
+SIGNOFF FAIL: 24 checks passed, among them bench, coverage, mutants,
+gate-level bench, equivalence, crossings, IR drop, antenna, slack, clocks,
+electrical, power and the goals (5 of 5: power 54.467 mW and hold
++0.041 ns among them). Five failed:
+
+- routing: 8 of 66,981 signal nets open, and 14 Metal3 minimum-area
+  markers, all on the trunk and spine nets (for example ``clock_trunk_2/A``
+  on Metal1 does not reach ``clock_trunk_1/X``);
+- DRC: 14 markers of rule M3.d (Metal3 minimum area 0.144 um2) at the
+  same places, for example (1354.08, 433.02) um; the deck took 4,398 s;
+- LVS: the same 8 nets in two or three pieces each;
+- parasitics: the same 8 nets with no or partial parasitics at every
+  corner;
+- record: 7 of 20 figures differ from ``runs/signoff.csv``, which is
+  release 1.0's record (power 54.467 mW against 82.566 mW, setup, cell
+  area, synthesized cells, timed and excepted endpoints, wire length). A
+  new record is written only by the release build's ``make signoff``.
+
+These are the 8 nets that carried the tree stage's rule of double width
+and spacing. Detailed routing had reported 0 markers. Commit 3a2f760 takes
+the rule off; the trunk and spine are routed at the default width. The
+build that follows from it is t5.
+
+Build t5: commit 3a2f760
+------------------------
+
+``make gds`` in t4's folder redid the tree stage and every stage after it.
+The ECO read -0.105 ns before repair and +0.020 ns after its second round
+with the new nets' wire estimated; it added 70 cells. Final: 67,939
+standard cells, 1,288,010 um2. A sign-off run of seven groups on the final
+layout (``--only routing,lvs,parasitics,slack,clocks,electrical,power``)
+passed all seven:
+
+=====================================  ==================  ==================
+figure                                 release 1.0 (r10)   t5
+=====================================  ==================  ==================
+power at the workload, typical         82.570 mW           54.620 mW
+- clock                                41.718 mW           33.912 mW
+- sequential                           33.491 mW           13.726 mW
+- combinational                        4.509 mW            4.125 mW
+- macro                                2.852 mW            2.857 mW
+setup at slow (func / shift)           +0.221 ns           +0.089 / +1.197 ns
+hold, least over corners and modes     +0.003 ns           +0.012 ns
+clock slew at typical                  85.6 ps (r4)        143.3 ps
+port skew                              0.479 ns (r4)       0.241 ns
+routing, LVS, parasitics               pass                6/6, 12/12, 3/3
+=====================================  ==================  ==================
+
+Power is 33.9% below release 1.0. Own checks on t5:
+
+- ``make clock-latency`` with the sign-off run's slow SPEF: 9,094
+  ``trig_clk`` register clock pins, latency 2.187 / 2.579 / 2.850 ns
+  (least, mean, most), spread 0.663 ns against release 1.0's 1.187 ns.
+- ``make clock-cells``: the detailed-route and final databases have the
+  same clock cells.
+- ``make check-views``, in sessions of its own: 0 nets that carry wire
+  have no parasitics, at slow and at fast, read from the views' netlist
+  and from the final database.
+
+Not run on t5: DRC, the bench groups, equivalence, crossings, IR drop and
+the goals. t5's LEF and SDC equal t4's byte for byte; its Liberty views
+differ, as its clock tree does. The views under ``views/`` are t5's.

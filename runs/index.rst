@@ -71,4 +71,16 @@ t2     0c5c240      routed, ECO,    -0.194       n/a           +0.030      0    
 t3     0c5c240/     routed, ECO,    +0.031       n/a           +0.021      0         n/a    n/a          :doc:`gating-first`
        b075216      sign-off in
                     part
+t4a    de1c578/     routed, ECO,    -0.079       n/a           +0.037      0         n/a    n/a          :doc:`closing-release-1.1`
+       58afd9a      sign-off in
+                    part
+t4     de1c578/     routed, ECO,    +0.038       0.0           +0.041      0         14     1.288        :doc:`closing-release-1.1`
+       b63509c      sign-off (8
+                    nets open)
+r11    de1c578/     stopped at the  n/a          n/a           n/a         n/a       n/a    n/a          :doc:`closing-release-1.1`
+       b63509c      ECO (same as
+                    t4)
+t5     de1c578/     routed, ECO,    +0.089       n/a           +0.012      0         n/a    1.288        :doc:`closing-release-1.1`
+       3a2f760      sign-off in
+                    part
 =====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================
