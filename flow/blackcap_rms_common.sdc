@@ -145,8 +145,8 @@ set_false_path -hold -from $resets
 # The bc_reset_sync first stages sample a constant and are left out.
 set synchronizer_inputs [require "synchronizer inputs" \
   [get_pins -hierarchical *_sync/stage1*/D -filter "full_name !~ *reset_sync*"]]
-set held_request_fields [require "held request fields" [get_cells -hierarchical *held_*]]
-set held_read_data [require "held read data" [get_pins -hierarchical *ring_rdata*/D]]
+set held_request_fields [require "held request fields" [get_cells -hierarchical u_handshake/held_*]]
+set held_read_data [require "held read data" [get_pins -hierarchical u_handshake/ring_rdata*/D]]
 
 # Bound the synchronizer inputs
 # Request, acknowledge and trig reset state cross through two-flop synchronizers.
@@ -154,7 +154,9 @@ set_max_delay $crossing_bound -ignore_clock_latency -to $synchronizer_inputs
 set_false_path -hold -to $synchronizer_inputs
 
 # Bound the held request fields
-# They are stable from before the request rises until after the acknowledge
+# These are the handshake's held_write, held_table, held_addr and held_wdata
+# (50 flip-flops); the pattern names the handshake so that no other register
+# whose name holds "held" is taken. They are stable from before the request rises until after the acknowledge
 # returns, and trig_clk copies them after the request has passed its synchronizer.
 set_max_delay $crossing_bound -ignore_clock_latency -from $held_request_fields -to [get_clocks trig_clk]
 set_false_path -hold -from $held_request_fields -to [get_clocks trig_clk]

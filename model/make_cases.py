@@ -1055,6 +1055,66 @@ def case_lost_run7():
     return lost_run_case("lost_run7", model.SLOTS - 1, 1013)
 
 
+# events lost on one layer while the others send them
+
+def lost_layer_table():
+    """Every bend bin of segment 0, the segment of all hits in the lost-layer case."""
+    return {bend_bin << 4: table_entry(q15(0.80 + 0.005 * bend_bin), bend_bin % 7 - 3)
+            for bend_bin in range(32)}
+
+
+def lost_layer_case():
+    """Tags that the inner layer sends and the middle layer lost, the mirror of it,
+    and longer runs, with registers at their reset values. All three layers offer their
+    first words in the same cycle and hold each word until it transfers."""
+    builder = CaseBuilder("lost_layers")
+    builder.sync()
+    load(builder, {}, lost_layer_table())
+
+    # two tags lost on the middle layer, one word a layer and event
+    builder.note("tags 56 and 57 lost on the middle layer; inner and outer send 56 to 58")
+    for tag, offset in ((56, 0), (57, 1), (58, 2)):
+        builder.hit(INNER, hit_word(100 + offset, 0, tag, last=True))
+        builder.hit(OUTER, hit_word(200 + offset, 0, tag, last=True))
+    builder.hit(MIDDLE, hit_word(152, 0, 58, last=True))
+    builder.barrier(LOST_IDLE)
+
+    # the mirror: two tags lost on the inner layer
+    builder.note("tags 59 and 60 lost on the inner layer; middle and outer send 59 to 61")
+    for tag, offset in ((59, 0), (60, 1), (61, 2)):
+        builder.hit(MIDDLE, hit_word(150 + offset, 0, tag, last=True))
+        builder.hit(OUTER, hit_word(200 + offset, 0, tag, last=True))
+    builder.hit(INNER, hit_word(100, 0, 61, last=True))
+    builder.barrier(LOST_IDLE)
+
+    # 21 tags lost on the middle layer, which wraps the tags past 63
+    builder.note("tags 62 to 18 lost on the middle layer; inner and outer send 62 to 19")
+    for step in range(22):
+        tag = (62 + step) % 64
+        builder.hit(INNER, hit_word(100 + step, 0, tag, last=True))
+        builder.hit(OUTER, hit_word(200 + step, 0, tag, last=True))
+    builder.hit(MIDDLE, hit_word(152, 0, 19, last=True))
+    builder.barrier(LOST_IDLE)
+
+    # lost tags on both search layers in turn, with two hits a word group
+    builder.note("tags 20 and 21 lost on the middle layer, then 22 and 23 on the inner layer, "
+                 "then 24 on the outer layer; every layer sends 25")
+    for tag in range(20, 26):
+        if tag not in (22, 23):
+            builder.layer_event(INNER, tag, plain_hits([300 + tag, 900 + tag]))
+        if tag not in (20, 21):
+            builder.layer_event(MIDDLE, tag, plain_hits([320 + tag, 920 + tag]))
+        if tag != 24:
+            builder.layer_event(OUTER, tag, plain_hits([340 + tag, 940 + tag]))
+    builder.barrier(LOST_IDLE)
+    builder.end()
+    return builder
+
+
+def case_lost_layers():
+    return lost_layer_case()
+
+
 def case_ring_reset():
     rng = random.Random(1007)
     builder = CaseBuilder("ring_reset")
@@ -1411,7 +1471,7 @@ def report(builder, runner, written):
 
 CASES = [case_workload, case_saturated, case_dr_cases, case_overflow, case_config_table,
          case_trig_reset, case_ring_reset, case_both_reset, case_random, case_scan_mode,
-         case_out_of_order, case_lost_run3, case_lost_run7]
+         case_out_of_order, case_lost_run3, case_lost_run7, case_lost_layers]
 
 if __name__ == "__main__":
     sys.exit(main())

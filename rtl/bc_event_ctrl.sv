@@ -13,6 +13,8 @@ module bc_event_ctrl
   input  logic [2:0]     port_close,
   input  logic [2:0][5:0] port_tag,
   input  logic [2:0]     port_hit_overflow,
+  input  logic [1:0]     search_waiting,
+  input  logic [1:0][5:0] waiting_tag,
   input  logic           port_row_overflow,
   output logic [2:0][7:0] slot_busy,
   output logic           pending_next,
@@ -58,6 +60,8 @@ module bc_event_ctrl
   logic [LAYERS-1:0]      head_hit_overflow;
   logic [LAYERS-1:0]      head_row_overflow;
   logic [LAYERS-1:0]      head_present;
+  logic [LAYERS-1:0]      present;
+  logic [LAYERS-1:0][5:0] compare_tag;
   logic [LAYERS-1:0]      head_closed;
   logic [LAYERS-1:0]      head_oldest;
   logic [LAYERS-1:0]      closed_soon;
@@ -66,6 +70,7 @@ module bc_event_ctrl
   logic [LAYERS-1:0][7:0] retire_slots;
   logic [7:0]             release_slots;
   logic                   heads_present;
+  logic                   heads_complete;
   logic                   oldest_closed;
   logic                   tags_equal;
   logic                   decide;
@@ -175,21 +180,53 @@ module bc_event_ctrl
     assign closed_soon[layer] = head_closed[layer] | port_close[layer];
   end
 
+  // stand in for a missing head of the inner or middle layer
+  // A layer that lost the events in both range tables of the search has
+  // no head, and its first word with a newer tag waits for the arriving
+  // table, which waits for the issuing table. Only a decision frees the
+  // issuing table, and with a head missing none is taken. The tag that the
+  // layer shows then stands in for its head, one cycle later, so that the
+  // older heads of the other layers can retire. While an event issues the
+  // tables free themselves, so no tag stands in then. A shown tag is newer
+  // than every head of the other layers, so it never starts or retires.
+  logic [1:0]      shown;
+  logic [1:0][5:0] shown_tag;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shown <= 2'b00;
+    end else begin
+      shown[INNER] <= ~head_present[INNER] & search_waiting[INNER] & ~issuing;
+      shown[MIDDLE] <= ~head_present[MIDDLE] & search_waiting[MIDDLE] & ~issuing;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    shown_tag <= waiting_tag;
+  end
+
+  assign present[INNER] = head_present[INNER] | shown[INNER];
+  assign present[MIDDLE] = head_present[MIDDLE] | shown[MIDDLE];
+  assign present[OUTER] = head_present[OUTER];
+  assign compare_tag[INNER] = head_present[INNER] ? head_tag[INNER] : shown_tag[INNER];
+  assign compare_tag[MIDDLE] = head_present[MIDDLE] ? head_tag[MIDDLE] : shown_tag[MIDDLE];
+  assign compare_tag[OUTER] = head_tag[OUTER];
+
   // find the oldest head tag
   // With no oldest tag (tags spread round the circle) the inner tag is taken.
-  assign inner_oldest = tag_not_newer(head_tag[INNER], head_tag[MIDDLE]) & tag_not_newer(head_tag[INNER], head_tag[OUTER]);
-  assign middle_oldest = tag_not_newer(head_tag[MIDDLE], head_tag[INNER]) & tag_not_newer(head_tag[MIDDLE], head_tag[OUTER]);
-  assign outer_oldest = tag_not_newer(head_tag[OUTER], head_tag[INNER]) & tag_not_newer(head_tag[OUTER], head_tag[MIDDLE]);
+  assign inner_oldest = tag_not_newer(compare_tag[INNER], compare_tag[MIDDLE]) & tag_not_newer(compare_tag[INNER], compare_tag[OUTER]);
+  assign middle_oldest = tag_not_newer(compare_tag[MIDDLE], compare_tag[INNER]) & tag_not_newer(compare_tag[MIDDLE], compare_tag[OUTER]);
+  assign outer_oldest = tag_not_newer(compare_tag[OUTER], compare_tag[INNER]) & tag_not_newer(compare_tag[OUTER], compare_tag[MIDDLE]);
 
   always_comb begin
     if (inner_oldest) begin
-      oldest_tag = head_tag[INNER];
+      oldest_tag = compare_tag[INNER];
     end else if (middle_oldest) begin
-      oldest_tag = head_tag[MIDDLE];
+      oldest_tag = compare_tag[MIDDLE];
     end else if (outer_oldest) begin
-      oldest_tag = head_tag[OUTER];
+      oldest_tag = compare_tag[OUTER];
     end else begin
-      oldest_tag = head_tag[INNER];
+      oldest_tag = compare_tag[INNER];
     end
   end
 
@@ -199,31 +236,33 @@ module bc_event_ctrl
   assign inner_taken = inner_oldest | ~(middle_oldest | outer_oldest);
   assign middle_taken = ~inner_taken & middle_oldest;
   assign outer_taken = ~inner_taken & ~middle_oldest;
-  assign inner_middle_equal = head_tag[INNER] == head_tag[MIDDLE];
-  assign inner_outer_equal = head_tag[INNER] == head_tag[OUTER];
-  assign middle_outer_equal = head_tag[MIDDLE] == head_tag[OUTER];
+  assign inner_middle_equal = compare_tag[INNER] == compare_tag[MIDDLE];
+  assign inner_outer_equal = compare_tag[INNER] == compare_tag[OUTER];
+  assign middle_outer_equal = compare_tag[MIDDLE] == compare_tag[OUTER];
   assign head_oldest[INNER] = inner_taken | (middle_taken & inner_middle_equal) | (outer_taken & inner_outer_equal);
   assign head_oldest[MIDDLE] = middle_taken | (inner_taken & inner_middle_equal) | (outer_taken & middle_outer_equal);
   assign head_oldest[OUTER] = outer_taken | (inner_taken & inner_outer_equal) | (middle_taken & middle_outer_equal);
 
-  // decide when every layer has a head and the oldest heads are closed
+  // decide when every layer has a head or a shown tag and the oldest heads
+  // are closed
   // Each layer sends its tags in order, so a head older than the head of
   // another layer can never be matched. It is retired as soon as it is
   // closed, without waiting for the newer heads. With equal tags every
   // head is oldest, so an event starts only when complete. No decision
   // follows a retirement at once, so that the search has freed the retired
   // range table before the next event starts.
-  assign heads_present = &head_present;
+  assign heads_present = &present;
+  assign heads_complete = &head_present;
   assign oldest_closed = &(head_closed | ~head_oldest);
   assign tags_equal = inner_middle_equal & middle_outer_equal;
   assign decide = heads_present & oldest_closed & ~issuing & ~retire_valid & ~(SPACED & decided_last);
-  assign start_now = decide & tags_equal;
+  assign start_now = decide & tags_equal & heads_complete;
   assign retire_now = decide & ~tags_equal;
 
   // remove the started or retired heads
   always_comb begin
     for (int layer = 0; layer < LAYERS; layer++) begin
-      remove[layer] = start_now | (retire_now & head_oldest[layer]);
+      remove[layer] = start_now | (retire_now & head_oldest[layer] & head_present[layer]);
     end
   end
 

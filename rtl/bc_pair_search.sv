@@ -16,6 +16,8 @@ module bc_pair_search (
   input  logic        middle_slot_free,
   output logic        middle_admit,
   output logic        middle_bypass,
+  output logic        inner_waiting,
+  output logic        middle_waiting,
   input  logic        inner_hit,
   input  logic [11:0] inner_position,
   input  logic        inner_close,
@@ -232,6 +234,14 @@ module bc_pair_search (
   assign middle_bypass = middle_check & search_known & (middle_older | (search_closed & middle_same));
   assign middle_blocked = inner_open_request & (inner_check_tag != middle_check_tag);
   assign middle_admit = middle_join | (middle_open_request & arriving_free & ~middle_blocked);
+
+  // report a newer first word that waits for the arriving table
+  // The arriving table then holds a closed event that waits for the
+  // issuing table. If the layer has no head in event control, no decision
+  // can free the issuing table, so event control takes the tag shown here
+  // in place of that layer's head.
+  assign inner_waiting = inner_open_request & ~arriving_free;
+  assign middle_waiting = middle_open_request & ~arriving_free;
 
   // open a new search tag
   // A first word whose slot is free opens or joins the search even while the

@@ -65,6 +65,8 @@ module blackcap_rms
   // pair search
   logic [1:0]       search_admit;
   logic [1:0]       search_bypass;
+  logic [1:0]       search_waiting;
+  logic [1:0][5:0]  waiting_tag;
   logic [1:0]       search_hit;
   logic [1:0][11:0] search_position;
   logic [1:0]       search_close;
@@ -260,6 +262,8 @@ module blackcap_rms
   assign first_slot[INNER] = first_tag[INNER][2:0];
   assign first_slot[MIDDLE] = first_tag[MIDDLE][2:0];
   assign first_slot[OUTER] = first_tag[OUTER][2:0];
+  assign waiting_tag[INNER] = first_tag[INNER];
+  assign waiting_tag[MIDDLE] = first_tag[MIDDLE];
 
   // hit buffers
   bc_sram_2p_512x16 u_inner_buffer (
@@ -315,6 +319,8 @@ module blackcap_rms
     .port_close(port_close),
     .port_tag(port_tag),
     .port_hit_overflow(port_hit_overflow),
+    .search_waiting(search_waiting),
+    .waiting_tag(waiting_tag),
     .port_row_overflow(outer_row_overflow),
     .slot_busy(slot_busy),
     .pending_next(pending_next),
@@ -346,6 +352,8 @@ module blackcap_rms
     .middle_slot_free(first_slot_free[MIDDLE]),
     .middle_admit(search_admit[MIDDLE]),
     .middle_bypass(search_bypass[MIDDLE]),
+    .inner_waiting(search_waiting[INNER]),
+    .middle_waiting(search_waiting[MIDDLE]),
     .inner_hit(search_hit[INNER]),
     .inner_position(search_position[INNER]),
     .inner_close(search_close[INNER]),
