@@ -7,8 +7,8 @@ CASES_CHECK := build/cases_check
 .PHONY: signoff signoff-own check-final
 
 # Run the README's test command
-ci: model-test cases-check bench-full lost-latency xcheck scan-capture unit-equiv flow-ci ready-path early
-	@echo "ci: 10 passed, 0 failed"
+ci: model-test cases-check bench-full lost-latency lost-stress xcheck scan-capture unit-equiv flow-ci ready-path early
+	@echo "ci: 11 passed, 0 failed"
 
 # Test the reference model
 model-test:
@@ -116,6 +116,12 @@ lost-latency:
 	done; \
 	echo "lost-latency: $$failed of $(words $(LOST_LATENCY_CASES)) cases failed"; \
 	[ $$failed -eq 0 ]
+
+# Random lost-tag streams from the model, at saturated and random pacing:
+# every record as the model gives it, and no hang
+.PHONY: lost-stress
+lost-stress:
+	sh tests/run_lost_stress.sh
 
 # Compare each unit changed since release 1.0 with its release version at its
 # ports, on the bench's runs and on random traffic at saturated pacing

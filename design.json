@@ -69,7 +69,6 @@
       "+test=ring_reset +pace=paced",
       "+test=both_reset +pace=random +seed=3",
       "+test=random +pace=random +seed=1",
-      "+test=overflow +pace=skew_middle",
       "+test=lost_layers +pace=saturated"
     ]
   },

@@ -181,14 +181,16 @@ module bc_event_ctrl
   end
 
   // stand in for a missing head of the inner or middle layer
-  // A layer that lost the events in both range tables of the search has
-  // no head, and its first word with a newer tag waits for the arriving
-  // table, which waits for the issuing table. Only a decision frees the
-  // issuing table, and with a head missing none is taken. The tag that the
+  // A layer that lost the events ahead of it has no head, and its first
+  // word with a newer tag can wait on the search: for the arriving table,
+  // which waits for the issuing table, or, on the middle layer, behind an
+  // inner word that waits for its slot. Only a decision frees the table or
+  // the slot, and with a head missing none is taken. The tag that the
   // layer shows then stands in for its head, one cycle later, so that the
-  // older heads of the other layers can retire. While an event issues the
-  // tables free themselves, so no tag stands in then. A shown tag is newer
-  // than every head of the other layers, so it never starts or retires.
+  // older heads of the other layers can retire. While an event issues, the
+  // table and the slots free themselves, so no tag stands in then. A shown
+  // tag is newer than every head of the other layers, so it never starts
+  // or retires.
   logic [1:0]      shown;
   logic [1:0][5:0] shown_tag;
 

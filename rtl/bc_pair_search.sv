@@ -235,13 +235,15 @@ module bc_pair_search (
   assign middle_blocked = inner_open_request & (inner_check_tag != middle_check_tag);
   assign middle_admit = middle_join | (middle_open_request & arriving_free & ~middle_blocked);
 
-  // report a newer first word that waits for the arriving table
-  // The arriving table then holds a closed event that waits for the
-  // issuing table. If the layer has no head in event control, no decision
-  // can free the issuing table, so event control takes the tag shown here
-  // in place of that layer's head.
+  // report a newer first word that cannot open the search
+  // Either the arriving table holds a closed event that waits for the
+  // issuing table, or, for the middle layer, an inner word with another
+  // tag comes first and waits for its slot. If the layer has no head in
+  // event control, only a decision can free the table or the slot, and
+  // none is taken, so event control takes the tag shown here in place of
+  // that layer's head.
   assign inner_waiting = inner_open_request & ~arriving_free;
-  assign middle_waiting = middle_open_request & ~arriving_free;
+  assign middle_waiting = middle_open_request & (~arriving_free | (middle_blocked & ~inner_slot_free));
 
   // open a new search tag
   // A first word whose slot is free opens or joins the search even while the

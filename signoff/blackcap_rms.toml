@@ -27,11 +27,12 @@ name = "shift"
 sdc = ["flow/blackcap_rms_shift.sdc"]
 
 # Bench runs beyond the twelve that design.json holds: scan-mode resets and
-# macro enables, and hits out of strip order (tests/cases/README.rst)
+# macro enables, hits out of strip order, and the overflow case with the
+# middle layer ahead (tests/cases/README.rst)
 [[extra_bench]]
 top = "bc_tb"
 files = ["tb/bc_tb.sv"]
-plusargs = ["+test=scan_mode +pace=paced", "+test=out_of_order +pace=paced", "+test=out_of_order +pace=skew_middle"]
+plusargs = ["+test=scan_mode +pace=paced", "+test=out_of_order +pace=paced", "+test=out_of_order +pace=skew_middle", "+test=overflow +pace=skew_middle"]
 
 # Scan is stitched in the layout; functional mode holds it off.
 [[inserted]]

@@ -76,6 +76,10 @@ runs = json.load(open("design.json"))["bench"]["plusargs"]
 config = tomllib.load(open("signoff/blackcap_rms.toml", "rb"))
 runs += [plusargs for bench in config.get("extra_bench", []) for plusargs in bench["plusargs"]]
 runs += ["+test=lost_run3 +pace=saturated", "+test=lost_run7 +pace=saturated", "+test=random +pace=saturated"]
+# Release 1.0 hangs on lost_layers (tags lost on the middle layer that the
+# inner layer sent), so no comparison with it can pass there. The case is
+# run by the bench and by make lost-stress; it is left out here.
+runs = [plusargs for plusargs in runs if "+test=lost_layers " not in plusargs + " "]
 for plusargs in runs:
     print(plusargs)
 ') >"$work/runs.txt" || fail "cannot read the bench runs"
