@@ -165,15 +165,17 @@ Resets
 
 ``trig_rst_n`` and ``ring_rst_n`` are active low. Each asserts at once and is
 released through a two-flop ``bc_reset_sync`` on its own clock, so the reset
-ends at the second rising edge after the release, and the first transfer can
-happen at the third. The release needs no timing relation to the clock.
+ends at the second rising edge after the release. A ring byte can transfer at
+the third rising edge after the release of ``ring_rst_n``, and a hit word at
+the fourth after the release of ``trig_rst_n``. The release needs no timing
+relation to the clock.
 
 ==============  =========  ===================================  ============================================
 reset           clock      minimum length                       clears
 ==============  =========  ===================================  ============================================
-``trig_rst_n``  trig_clk   20 cycles (174 ns), clock running    ingest, event control, search, generator,
-                                                                engines, reduction, configuration registers,
-                                                                the trigger side of the ring handshake
+``trig_rst_n``  trig_clk   20 cycles (174 ns), and never less   ingest, event control, search, generator,
+                           than three ``ring_clk`` cycles,      engines, reduction, configuration registers,
+                           clock running                        the trigger side of the ring handshake
 ``ring_rst_n``  ring_clk   3 cycles (150 ns), clock running     the ring node and its side of the handshake
 ==============  =========  ===================================  ============================================
 
@@ -231,8 +233,9 @@ The ring node is a byte-wide stage of the chip's configuration ring on
 node and ``ring_out_valid`` and ``ring_out_data`` to the next, both on
 ``ring_clk``. A frame has seven bytes. The node forwards each frame after it
 has carried out its operation, so the ring master must send a frame only
-after the previous one has come back. A register operation takes about 7
-``ring_clk`` cycles from the last byte in to the first byte out. Register
+after the previous one has come back. At the rated clocks a register
+operation takes 7 ``ring_clk`` cycles, from the edge that takes the last byte
+in to the edge at which the first byte out can be taken. Register
 0x00 reads 0xBC520001. :doc:`interface` (Configuration ring, Registers)
 gives the frame and the registers.
 

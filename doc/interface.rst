@@ -51,8 +51,9 @@ again until two edges have passed.
 
 A reset ends two rising edges of its clock after its port is released,
 when the release has passed the reset synchronizer. The first cycle after a
-reset ends is the third rising edge after the release: a hit word or a ring
-byte can transfer there.
+reset ends is the third rising edge after the release. A ring byte can
+transfer there after the release of ``ring_rst_n``, and a hit word at the
+fourth rising edge after the release of ``trig_rst_n``.
 
 Hit channels
 ------------
@@ -83,7 +84,7 @@ dropped and counted. Tags of successive events increase by one, modulo 64.
 ``ready`` follows these rules (:doc:`plan`, section Closing words and the
 ready rule):
 
-* ``ready`` is low in reset and for two cycles after the release of
+* ``ready`` is low in reset and for three cycles after the release of
   ``trig_rst_n``.
 * After each closing word ``ready`` is low for at least two cycles. The first
   word of the next event is accepted at the earliest two cycles after it is
@@ -101,7 +102,8 @@ so a word offered when reset asserts between two edges is not transferred,
 and the formatter must offer it again after reset (DR-11). After the release,
 each layer accepts and discards words up to and including its first closing
 word. This also holds after power-on, so a formatter that starts cleanly
-sends one closing word (an ``empty`` word) on each layer first.
+sends one closing word (an ``empty`` word) on each layer first. The first
+event after a reset may carry any tag.
 
 Hits out of strip order
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -124,8 +126,10 @@ of strip order depends on the layer:
   entries of the inner list, and an inner hit that arrives after the middle
   hit moves a bound to its own index. The middle hit is then paired with a
   range of inner entries by index, which need not be the hits inside its
-  window. The result is the same as in strip order only when no window bound
-  of any middle hit lies between two inner hits whose order is swapped.
+  window. When no window bound of any middle hit lies between two swapped
+  inner hits, the record is the one that the reference model gives for the
+  words in the order sent. The seed order, and so the ties and the 128-pair
+  cut, follow the order sent.
 
 Otherwise the pairs are wrong. Pairs inside the window can be missed, and
 pairs outside it are formed, with the bend bin limited to 0 to 31 and the
@@ -195,7 +199,9 @@ byte   content
 The node takes a frame whose done bit is clear, carries out its operation
 across the clocks, and forwards the frame with the done bit set. A read
 forwards the read data in bytes 3 to 6. A write forwards its data unchanged.
-The node forwards a frame whose done bit is set unchanged.
+The node forwards a frame whose done bit is set unchanged. A frame whose done
+bit is set also occupies the node, from its first byte until its last byte
+has left.
 
 A frame is forwarded with its done bit clear and nothing done when:
 
@@ -210,11 +216,14 @@ dropped whole, all seven bytes, so the framing of later frames is kept. A
 frame with the done bit set passes the pass buffer unchanged.
 
 The ring master is expected to send a frame only after the previous one has
-come back. One register operation takes about 7 ``ring_clk`` cycles from the
-last byte in to the first byte out.
+come back. At the rated clocks a register operation takes 7 ``ring_clk``
+cycles, from the edge that takes the last byte in to the edge at which the
+first byte out can be taken.
 
 Ring bytes are ignored while ``ring_rst_n`` is asserted and for two
 ``ring_clk`` cycles after its release, the time its reset synchronizer takes.
+``ring_out_valid`` is low while ``ring_rst_n`` is asserted, so a frame that is
+leaving is cut off after the bytes already sent.
 The first frame may start at the third rising edge after the release.
 
 Registers
@@ -292,9 +301,12 @@ one cycle                               before that cycle, so all are accepted.
 ``trig_rst_n`` in each phase of a       The trigger side restarts with its acknowledge low.
 ring operation                          If the request is still high it is seen as new and
                                         the operation is carried out once more (a write
-                                        writes the same value, a read returns current data);
-                                        the frame leaves with done clear if the ring side saw
-                                        the reset while the frame was in the node.
+                                        writes the same value, a read returns current data).
+                                        The ring side sees the reset from the second or third
+                                        ``ring_clk`` edge after ``trig_rst_n`` asserts,
+                                        through its two-flop synchronizer. The frame leaves
+                                        with done clear if it starts to leave after that
+                                        edge.
 ``ring_rst_n`` in each phase of a ring  The request falls. The trigger side commits only
 operation                               while the request is high, so the operation is done
                                         whole or not at all. The frame is lost. The acknowledge
@@ -309,13 +321,13 @@ operation                               while the request is high, so the operat
 Reset lengths
 -------------
 
-=============  =============================  ==============================================
-reset          minimum length                 why
-=============  =============================  ==============================================
-``trig_rst_n`` 20 ``trig_clk`` cycles (174 ns)  three ``ring_clk`` cycles, so the ring side's
-                                              two-flop synchronizer always sees it
-``ring_rst_n`` 3 ``ring_clk`` cycles (150 ns)   the node's and the handshake's synchronizers
-=============  =============================  ==============================================
+==============  ===========================================  ============================================
+reset           minimum length                               why
+==============  ===========================================  ============================================
+``trig_rst_n``  20 ``trig_clk`` cycles (174 ns), and never   the ring side's two-flop synchronizer must
+                less than three ``ring_clk`` cycles           see it
+``ring_rst_n``  3 ``ring_clk`` cycles (150 ns)               the node's and the handshake's synchronizers
+==============  ===========================================  ============================================
 
 No port accepts a transfer while the logic behind it is in reset:
 ``hit_L_ready`` is low, and ring frames leave with done clear.

@@ -100,7 +100,8 @@ Event control
 -------------
 
 The head of a layer queue is its oldest open or closed event. Event control
-compares the three head tags once every queue has a head.
+compares the three head tags once every queue has a head, or once the inner
+or the middle layer stands in with a shown tag (below).
 
 * If the three tags are equal, the event starts when it is complete, that is
   when all three heads are closed. The seed generator then issues its seeds.
@@ -126,6 +127,20 @@ closes last on those layers, the event's record leaves 146 cycles after its
 last closing word, as it does without the lost tags (``make lost-latency``,
 cases ``lost_run3`` and ``lost_run7``, saturated pacing). A retirement counts
 as pending for the ready rule in its own cycle.
+
+A layer that lost the events ahead of it has no head. Its first word with a
+newer tag can wait on the pair search for good: for the arriving range table
+while that table's closed event waits for the issuing table, or, on the
+middle layer, behind an inner first word with another tag that waits for its
+slot. Only a decision frees the table or the slot, and none is taken without
+that layer's head. So when the inner or middle layer has no head, its first
+word waits in one of these two ways and no event issues, the tag of that
+word stands in for the layer's head from the next cycle on. The shown tag is
+newer than every head of the other layers, so the oldest heads retire and
+the search moves on; a shown tag never starts an event and is never
+retired. In every other state the decisions are those of release 1.0
+(``make unit-equiv``). Cases ``lost_layers`` and the streams of ``make
+lost-stress`` cover it.
 
 Records leave in the order in which events start or are retired.
 
@@ -300,8 +315,9 @@ engines  cells   standard-cell area (mm2)
 =======  ======  ==========================
 
 Each engine costs about 2,100 cells. At 6 and 7 engines an event with 128
-pairs issues over 256 cycles, and the bench measures decision latencies of
-261 to 273 cycles, so only 8 engines keep the function. ``NUM_ENGINES`` stays
+pairs issues over 256 cycles, 128 cycles more than at 8 engines, so the
+record leaves by T+278 (section Decision latency) for every event within the
+limits, and only 8 engines keep the function. ``NUM_ENGINES`` stays
 8. The flow's own synthesis (hierarchical, area-mapped ABC, with the
 synthesis buffers that the flow removes before placement) gives 65,229
 cells at commit 4d23da2, and 69,455 instances are placed (run p3). The
@@ -336,10 +352,12 @@ Decision latency
 T is the rising edge at which the event's last closing word transfers.
 Counted from T: completion is seen at T+2; the first seed issues by T+11;
 the 128th seed issues 127 cycles later; the flag follows nine cycles after
-it; the reduction and the output register take two. The record leaves by
-T+150 for every event within the limits (64 hits a layer, 128 pairs) that is
-not retired, whatever the arrival pattern. The bench prints the largest
-latency of each run as ``FIGURE decision_latency``.
+it; the reduction and the output register take two. The record leaves at the
+rising edge that loads the output register, and ``dec_valid`` is high in the
+cycle after that edge. The record leaves by T+150 for every event within the
+limits (64 hits a layer, 128 pairs) that is not retired, whatever the arrival
+pattern. The bench prints the largest latency of each run as
+``FIGURE decision_latency``.
 
 Clocks
 ------
@@ -401,7 +419,7 @@ The distribution of ``trig_clk`` is built in the tree stage
 - from there a spine halved three times, east and west, to one tap in each
   eighth of the strip (``CTS_REGIONS``), so that every tap sees the same
   number of buffers and the same length of trunk and spine; the trunk and
-  spine nets carry a rule of double width and spacing;
+  spine nets have the default wire width and spacing;
 - leaf trees from each tap, built by the tree builder on the tap nets, with
   leaves of at most 8 sinks, the Liberty fanout limit;
 - each clock gate at the middle of its registers, as a sink of its
@@ -439,11 +457,12 @@ released through a two-flop ``bc_reset_sync`` in their own domain.
 ``trig_rst_n`` alone clears the trigger domain: ingest, event queues, search,
 generator, engines, reduction, configuration registers (to their reset
 values) and the trigger side of the handshake. The correction table keeps its
-contents. While it is asserted and for two cycles after its release,
-``hit_L_ready`` is low and ``dec_valid`` is low. A ring frame that arrives
-while the ring domain sees the trigger domain in reset is forwarded with its
-done bit clear. Minimum length: 20 ``trig_clk`` cycles (174 ns), which covers
-three ``ring_clk`` cycles, so the ring side's synchronizer sees it.
+contents. While it is asserted, ``hit_L_ready`` and ``dec_valid`` are low,
+``hit_L_ready`` for three cycles after its release and ``dec_valid`` for two.
+A ring frame that arrives while the ring domain sees the trigger domain in
+reset is forwarded with its done bit clear. Minimum length: 20 ``trig_clk``
+cycles (174 ns), and never less than three ``ring_clk`` cycles, so that the
+ring side's synchronizer sees it.
 
 ``ring_rst_n`` alone clears the ring node and the ring side of the handshake.
 A request in flight is dropped; the trigger side commits an operation only
@@ -564,17 +583,15 @@ clone           registers whose loads (through buffers and inverters) span more
                 of the longer side until each copy drives one buffer level;
                 up to 24 copies, each at the centre of its loads; the list
                 is ``reports/cloned_registers.txt``
-cts             a tree for each clock from its west-edge pin: leaves of at
-                most 8 sinks (the Liberty fanout limit), buffers every 200 um
-                along the strip, macro clock pins clustered on trees of
-                their own; branch buffers moved to the centre of their loads
-                outside macros; each clock net that drives registers and
-                spans more than 150 um of half perimeter cut at its widest
-                gap, a copy of its buffer driving the far group at the same
-                level; each buffer that drives only macro clock pins fed
-                from a net up to 200 um away further up its chain, so that its
-                macros are clocked 0.3 ns before the register mean at
-                slow; clock-pin slew reported at slow, typical and fast
+cts             the ``trig_clk`` distribution of section Clocks: a trunk from
+                the west-edge pin and a spine to eight taps, each clock gate
+                at the middle of its registers with a copy for each further
+                group, leaf trees built by the tree builder from the taps,
+                leaf nets over 120 ps at typical split, each macro fed by a
+                run of its own that clocks it nearest 0.3 ns before the
+                register mean at slow; the ``ring_clk`` tree built by the
+                tree builder; clock-pin slew reported at slow, typical and
+                fast
 repair          SDC read again with the tree built; slew, setup and hold
                 repaired at slow, typical and fast
 global route    Metal2 to Metal5, no overflow allowed; slew, capacitance
@@ -582,33 +599,26 @@ global route    Metal2 to Metal5, no overflow allowed; slew, capacitance
                 the global-route parasitics at slow, typical and fast;
                 diodes at a 30% ratio margin
 detail route    Metal2 to Metal5 on 14 threads; one round of diodes
-eco             extraction, then a clock buffer beside each macro whose
-                clock pins see over 135 ps at typical from a driver over
-                100 um off; each ``trig_clk`` port register (a register
-                whose D input a data input port reaches through at most 4
-                cells, or that drives a data output port through at most 4)
-                behind a clock gate and clocked over 0.35 ns after the mean
-                moved, in groups of at most 8 nearest neighbours within
-                150 um of half perimeter, to a clock buffer of its own; each
-                8 groups, in the order of x, fed by one trunk buffer from
-                the net after the gate's first buffer; slew and
-                capacitance repair with 10% margins and no repeater weaker
-                than sg13g2_buf_4; a buffer at each driver over its
-                capacitance limit with the diodes on and the slow
-                capacitance raised by 20%; setup and hold repair, all on
-                the extracted parasitics; only new and resized cells
-                move, and
-                only their nets are routed again, on 14 threads; up to
-                four rounds of diodes
+eco             extraction, then, on the extracted parasitics with the
+                diodes off their nets: slew and capacitance repair with 10%
+                margins and no repeater weaker than sg13g2_buf_4; setup and
+                hold repair without pin swaps, with new nets timed at
+                0.21 fF per um of half perimeter, for up to 3 rounds; a
+                buffer at each driver over its capacitance limit, clock
+                drivers excepted, with the diodes on and the slow
+                capacitance raised by 20%; no clock cell added; only new and
+                resized cells move, and only their nets are routed again, on
+                14 threads; up to four rounds of diodes
 finish          fill cells (no decap), the final database, DEF and GDS
 views           abstract LEF, netlist, SDC, and SPEF and Liberty for the slow
                 and the fast corner, each corner in a session of its own
 stages          the worst path into each engine stage, at the slow corner
 ==============  ===============================================================
 
-The tree builder places the trees itself; the project sets its root, leaf
-size and buffer distance, moves branch buffers and splits wide clock nets
-after it, but draws no trunk of its own.
+The tree stage places the trunk, the spine, the clock gates and the macro
+runs itself. The tree builder builds only the leaf trees below the taps and
+the ``ring_clk`` tree, with the root buffer, leaf size and buffer distance
+that the stage sets.
 
 ``make gds-routed`` runs the finish, the views and the stage report from
 the detailed-route database, with the ECO left out.
