@@ -92,7 +92,11 @@ puts [format "ECO: before, setup WNS %.3f ns, TNS %.1f ns at slow; hold WNS %.3f
   $slack $tns $hold $hold_tns]
 puts "ECO: before, $electrical slew, capacitance and fanout violations, with the diodes off their nets"
 
-set fix_setup [expr {$slack < 0 && $slack >= -$::env(ECO_SETUP_MAX_MISS)}]
+# Setup is repaired to ECO_SETUP_MARGIN: in build r13 the ECO read +0.005 ns
+# after its repair, on its extraction and the new nets' estimate, and
+# sign-off read -0.077 ns on the pair search's remaining flags.
+set setup_margin $::env(ECO_SETUP_MARGIN)
+set fix_setup [expr {$slack < $setup_margin && $slack >= -$::env(ECO_SETUP_MAX_MISS)}]
 set fix_hold [expr {$hold < 0}]
 # Slew and capacitance are repaired with margins, as at global route, so
 # the repair runs whatever the count at no margin
@@ -162,7 +166,7 @@ if {$fix_electrical} {
 # +0.040 ns after four swaps, and sign-off -0.079 ns on a path through
 # one of them (u_pair_search/_16739_, an sg13g2_nor3_2 at 1.25 ns of slew).
 proc repair_setup {} {
-  repair_timing -setup -setup_margin 0.0 -skip_gate_cloning -skip_pin_swap \
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_gate_cloning -skip_pin_swap \
     -repair_tns $::env(REPAIR_TNS_PERCENT) -max_passes $::env(REPAIR_MAX_PASSES)
 }
 if {$fix_setup} {
@@ -208,8 +212,8 @@ for {set round 1} {$round <= $::env(ECO_ESTIMATE_ROUNDS)} {incr round} {
   set hold [tcl::mathfunc::min {*}[lmap corner [flow_corners] {worst_slack -corner $corner -min}]]
   puts [format "ECO: round %d, with the new nets' wire estimated, setup WNS %.3f ns at slow; hold WNS %.3f ns over the corners" \
     $round $slack $hold]
-  if {$slack >= 0 && $hold >= 0} break
-  if {$slack < 0} {
+  if {$slack >= $setup_margin && $hold >= 0} break
+  if {$slack < $setup_margin} {
     repair_setup
   }
   if {[tcl::mathfunc::min {*}[lmap corner [flow_corners] {worst_slack -corner $corner -min}]] < 0} {
