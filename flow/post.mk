@@ -49,8 +49,11 @@ export CTS_LEAF_SPLIT_SPAN ?= 120
 # A clock gate drives at most this many registers within the clock slew
 # limit at typical; a gate with more is copied at its register groups.
 # Trial t3's sign-off at typical read at most 113 ps on five registers
-# within 60 um, and up to 188 ps on seven (runs/gating-first.rst).
-export CTS_GATE_FANOUT ?= 5
+# within 60 um, and up to 188 ps on seven (runs/gating-first.rst). Build
+# r13's sign-off read 151.5, 153.2 and 159.1 ps on three gates of five
+# registers in the pair search (sg13g2_slgcp_1, 37.6 fF on the worst), so
+# a gate takes at most four.
+export CTS_GATE_FANOUT ?= 4
 # The clone stage's gate copies span at most this half perimeter (um)
 export CTS_LEAF_SPAN ?= 150
 # Macros are clocked this much before the register mean at slow (ns)
