@@ -1,8 +1,8 @@
-Closing release 1.1: builds t4a, t4 and r11
-===========================================
+Closing release 1.1: builds t4a, t4, r11, t5, r13 and r15
+=========================================================
 
 These runs close release 1.1 at release 1.0's outline (die 3,592.64 x
-915.86 um). All three run the RTL of commit de1c578 (the pair search's
+915.86 um). Builds t4a to t5 run the RTL of commit de1c578 (the pair search's
 ``remaining`` flags on the free clock) at 8 threads for the stages after
 placement and 14 for detailed routing. Power is sign-off's ``power_mw`` at
 the workload at typ_1p20V_25C; setup is at slow_1p08V_125C with the
@@ -170,3 +170,43 @@ Power is 33.9% below release 1.0. Own checks on t5:
 Not run on t5: DRC, the bench groups, equivalence, crossings, IR drop and
 the goals. t5's LEF and SDC equal t4's byte for byte; its Liberty views
 differ, as its clock tree does. The views under ``views/`` are t5's.
+
+Build r13: commit 259ebb1
+-------------------------
+
+r13 ran ``make signoff`` in a fresh clone of commit 259ebb1 (the mend of
+the lost-tag hang and the narrowed held-field exception,
+``runs/lost-layers.rst``), with an empty build folder. Placed: 61,596
+instances, setup -1.385 ns before cloning and the tree. Tree stage: 2,438
+gates, at most 5 registers and 60 um of register span each. Global route:
+setup +0.072 ns, hold +0.051 ns at fast, no overflow. Detailed route: 0
+markers. The ECO read -0.011 ns before its repair and +0.005 ns after its
+second round with the new nets' wire estimated, then buffered 48 drivers
+over their capacitance limit; 71 cells added. Final: 67,996 standard
+cells, 1,285,365 um2.
+
+The sign-off run was stopped after 21 groups had ended. It failed three:
+
+- ``rebuilt``: the committed views were t5's; the LEF was equal, the SDC
+  and Liberty views differ (the exception's cells and the new registers).
+- ``slack``: setup -0.0766 ns at slow in func, 8 of 21,505 endpoints, from
+  ``u_pair_search/remaining[20]`` to ``remaining[10]`` through the seed
+  generator's ``current_inner`` logic. The views session's extraction read
+  the same -0.077 ns. The ECO had read +0.005 ns on the same layout.
+- ``clocks``: clock slew at typical 159.11 ps against 150 ps on 15
+  register clock pins behind three pair-search gates of five registers
+  (``g_entry[49].arriving_first_bound``, 159.1 ps; ``g_entry[59]
+  .issuing_last_bound``, 153.2 ps; ``g_entry[2].issuing_first_bound``,
+  151.5 ps). The worst gate, ``clock_gate_230`` (``sg13g2_slgcp_1``),
+  drives 37.6 fF.
+
+Hold passed in every corner and mode, +0.046 ns at fast. 17 groups
+passed: lock, design, size, placement, bench, structure, antenna, grid,
+crossings, parasitics, electrical, corners, macros, coverage, constrained,
+exceptions and sdc; frozen had nothing to judge. DRC, LVS, equivalence, gate-level bench,
+power and IR drop did not run.
+
+Commit 50b9fcd makes the ECO repair setup to a margin of 0.10 ns, and
+commit ab9c8cc gives a gate at most 4 registers. Build r15 reuses r13's
+databases up to placement and redoes the tree stage and every stage after
+it.

@@ -83,4 +83,7 @@ r11    de1c578/     stopped at the  n/a          n/a           n/a         n/a  
 t5     de1c578/     routed, ECO,    +0.089       n/a           +0.012      0         n/a    1.288        :doc:`closing-release-1.1`
        3a2f760      sign-off in
                     part
+r13    259ebb1      routed, ECO,    -0.077       -0.254        +0.046      0         n/a    1.285        :doc:`closing-release-1.1`,
+                    sign-off in                                                                          :doc:`lost-layers`
+                    part
 =====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================
