@@ -13,322 +13,322 @@ create_clock -name ring_clk -period 40.0000 [get_ports {ring_clk}]
 set_clock_uncertainty -setup 0.2600 ring_clk
 set_clock_uncertainty -hold 0.0500 ring_clk
 set_propagated_clock [get_clocks {ring_clk}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[0]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[10]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[11]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[12]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[13]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[14]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[15]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[16]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[17]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[18]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[19]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[1]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[20]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[21]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[22]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[23]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[2]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[3]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[4]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[5]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[6]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[7]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[8]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[9]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_valid}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_valid}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[0]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[10]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[11]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[12]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[13]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[14]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[15]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[16]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[17]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[18]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[19]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[1]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[20]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[21]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[22]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[23]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[2]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[3]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[4]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[5]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[6]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[7]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[8]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[9]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_valid}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_valid}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[0]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[10]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[10]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[11]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[11]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[12]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[12]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[13]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[13]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[14]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[14]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[15]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[15]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[16]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[16]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[17]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[17]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[18]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[18]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[19]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[19]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[1]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[20]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[20]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[21]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[21]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[22]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[22]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[23]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[23]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[2]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[3]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[4]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[5]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[6]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[7]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[8]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[8]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[9]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_data[9]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_valid}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_valid}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[0]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[1]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[2]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[3]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[4]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[5]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[6]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[7]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_valid}]
-set_input_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_valid}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_rst_n}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_en}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_in[0]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_in[1]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_in[2]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_in[3]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_in[4]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_in[5]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_in[6]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_in[7]}]
-set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[8]}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_mode}]
-set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_mode}]
-set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {trig_rst_n}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[0]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[0]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[10]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[10]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[11]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[11]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[12]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[12]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[13]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[13]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[14]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[14]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[15]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[15]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[16]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[16]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[17]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[17]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[18]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[18]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[19]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[19]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[1]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[1]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[20]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[20]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[21]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[21]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[22]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[22]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[23]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[23]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[24]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[24]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[25]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[25]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[26]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[26]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[27]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[27]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[28]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[28]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[29]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[29]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[2]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[2]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[30]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[30]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[31]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[31]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[32]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[32]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[33]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[33]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[34]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[34]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[35]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[35]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[36]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[36]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[37]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[37]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[38]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[38]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[39]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[39]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[3]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[3]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[4]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[4]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[5]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[5]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[6]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[6]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[7]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[7]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[8]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[8]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[9]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_record[9]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_valid}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {dec_valid}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_ready}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_inner_ready}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_ready}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_middle_ready}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_ready}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {hit_outer_ready}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[0]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[1]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[2]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[3]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[4]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[5]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[6]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[7]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_valid}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_out[0]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_out[1]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_out[2]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_out[3]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_out[4]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_out[5]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_out[6]}]
-set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {g_engine[0].u_engine/s3_factor[2]$_DFF_P_/CLK}] [get_ports {scan_out[7]}]
-set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[8]}]
-set_output_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_ring_node/in_index[0]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[8]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[0]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[10]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[11]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[12]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[13]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[14]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[15]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[16]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[17]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[18]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[19]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[1]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[20]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[21]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[22]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[23]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[2]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[3]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[4]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[5]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[6]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[7]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[8]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[9]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_valid}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_valid}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[0]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[10]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[11]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[12]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[13]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[14]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[15]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[16]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[17]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[18]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[19]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[1]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[20]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[21]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[22]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[23]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[2]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[3]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[4]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[5]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[6]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[7]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[8]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[9]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_valid}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_valid}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[0]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[10]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[10]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[11]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[11]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[12]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[12]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[13]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[13]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[14]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[14]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[15]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[15]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[16]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[16]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[17]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[17]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[18]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[18]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[19]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[19]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[1]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[20]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[20]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[21]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[21]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[22]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[22]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[23]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[23]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[2]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[3]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[4]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[5]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[6]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[7]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[8]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[8]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[9]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_data[9]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_valid}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_valid}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[0]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[1]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[2]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[3]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[4]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[5]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[6]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_data[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_in_valid}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_rst_n}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_en}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_in[0]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_in[1]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_in[2]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_in[3]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_in[4]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_in[5]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_in[6]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_in[7]}]
+set_input_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {scan_in[8]}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_mode}]
+set_input_delay 0.0000 -clock [get_clocks {trig_clk}] -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {trig_rst_n}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[0]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[0]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[10]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[10]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[11]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[11]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[12]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[12]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[13]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[13]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[14]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[14]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[15]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[15]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[16]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[16]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[17]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[17]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[18]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[18]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[19]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[19]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[1]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[1]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[20]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[20]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[21]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[21]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[22]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[22]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[23]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[23]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[24]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[24]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[25]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[25]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[26]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[26]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[27]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[27]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[28]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[28]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[29]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[29]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[2]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[2]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[30]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[30]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[31]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[31]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[32]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[32]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[33]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[33]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[34]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[34]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[35]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[35]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[36]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[36]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[37]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[37]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[38]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[38]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[39]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[39]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[3]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[3]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[4]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[4]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[5]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[5]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[6]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[6]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[7]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[7]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[8]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[8]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[9]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_record[9]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_valid}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {dec_valid}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_ready}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_inner_ready}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_ready}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_middle_ready}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_ready}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {hit_outer_ready}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[0]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[1]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[2]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[3]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[4]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[5]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[6]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_data[7]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {ring_out_valid}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_out[0]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_out[1]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_out[2]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_out[3]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_out[4]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_out[5]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_out[6]}]
+set_output_delay 0.0000 -clock [get_clocks {trig_clk}] -min -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 16.0000 -clock [get_clocks {trig_clk}] -max -add_delay -reference_pin [get_pins {u_outer_bank/occupancy[508]$_DFF_PN0_/CLK}] [get_ports {scan_out[7]}]
+set_output_delay 0.0000 -clock [get_clocks {ring_clk}] -min -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[8]}]
+set_output_delay 16.0000 -clock [get_clocks {ring_clk}] -max -add_delay -reference_pin [get_pins {u_handshake/acknowledge_low_cycles[1]$_DFFE_PN0P_/CLK}] [get_ports {scan_out[8]}]
 set_max_delay -ignore_clock_latency\
     -from [list [get_cells {u_handshake/held_addr[0]$_DFFE_PP_}]\
            [get_cells {u_handshake/held_addr[10]$_DFFE_PP_}]\
@@ -379,157 +379,7 @@ set_max_delay -ignore_clock_latency\
            [get_cells {u_handshake/held_wdata[7]$_DFFE_PP_}]\
            [get_cells {u_handshake/held_wdata[8]$_DFFE_PP_}]\
            [get_cells {u_handshake/held_wdata[9]$_DFFE_PP_}]\
-           [get_cells {u_handshake/held_write$_DFFE_PP_}]\
-           [get_cells {u_pair_search/g_group[0].inner_held_bits[0]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].inner_held_bits[1]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].inner_held_bits[2]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].inner_held_bits[3]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].inner_held_bits[4]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].inner_held_bits[5]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].middle_held_bits[0]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].middle_held_bits[1]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].middle_held_bits[2]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].middle_held_bits[3]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].middle_held_bits[4]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].middle_held_bits[5]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].u_inner_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[0].u_middle_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[10].inner_held_bits[60]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[10].inner_held_bits[61]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[10].inner_held_bits[62]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[10].inner_held_bits[63]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[10].middle_held_bits[60]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[10].middle_held_bits[61]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[10].middle_held_bits[62]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[10].middle_held_bits[63]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[10].u_inner_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[10].u_middle_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[1].inner_held_bits[10]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].inner_held_bits[11]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].inner_held_bits[6]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].inner_held_bits[7]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].inner_held_bits[8]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].inner_held_bits[9]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].middle_held_bits[10]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].middle_held_bits[11]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].middle_held_bits[6]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].middle_held_bits[7]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].middle_held_bits[8]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].middle_held_bits[9]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].u_inner_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[1].u_middle_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[2].inner_held_bits[12]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].inner_held_bits[13]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].inner_held_bits[14]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].inner_held_bits[15]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].inner_held_bits[16]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].inner_held_bits[17]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].middle_held_bits[12]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].middle_held_bits[13]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].middle_held_bits[14]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].middle_held_bits[15]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].middle_held_bits[16]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].middle_held_bits[17]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].u_inner_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[2].u_middle_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[3].inner_held_bits[18]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].inner_held_bits[19]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].inner_held_bits[20]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].inner_held_bits[21]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].inner_held_bits[22]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].inner_held_bits[23]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].middle_held_bits[18]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].middle_held_bits[19]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].middle_held_bits[20]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].middle_held_bits[21]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].middle_held_bits[22]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].middle_held_bits[23]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].u_inner_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[3].u_middle_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[4].inner_held_bits[24]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].inner_held_bits[25]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].inner_held_bits[26]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].inner_held_bits[27]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].inner_held_bits[28]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].inner_held_bits[29]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].middle_held_bits[24]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].middle_held_bits[25]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].middle_held_bits[26]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].middle_held_bits[27]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].middle_held_bits[28]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].middle_held_bits[29]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].u_inner_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[4].u_middle_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[5].inner_held_bits[30]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].inner_held_bits[31]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].inner_held_bits[32]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].inner_held_bits[33]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].inner_held_bits[34]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].inner_held_bits[35]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].middle_held_bits[30]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].middle_held_bits[31]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].middle_held_bits[32]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].middle_held_bits[33]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].middle_held_bits[34]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].middle_held_bits[35]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].u_inner_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[5].u_middle_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[6].inner_held_bits[36]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].inner_held_bits[37]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].inner_held_bits[38]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].inner_held_bits[39]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].inner_held_bits[40]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].inner_held_bits[41]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].middle_held_bits[36]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].middle_held_bits[37]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].middle_held_bits[38]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].middle_held_bits[39]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].middle_held_bits[40]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].middle_held_bits[41]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].u_inner_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[6].u_middle_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[7].inner_held_bits[42]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].inner_held_bits[43]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].inner_held_bits[44]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].inner_held_bits[45]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].inner_held_bits[46]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].inner_held_bits[47]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].middle_held_bits[42]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].middle_held_bits[43]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].middle_held_bits[44]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].middle_held_bits[45]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].middle_held_bits[46]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].middle_held_bits[47]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].u_inner_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[7].u_middle_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[8].inner_held_bits[48]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].inner_held_bits[49]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].inner_held_bits[50]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].inner_held_bits[51]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].inner_held_bits[52]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].inner_held_bits[53]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].middle_held_bits[48]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].middle_held_bits[49]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].middle_held_bits[50]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].middle_held_bits[51]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].middle_held_bits[52]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].middle_held_bits[53]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].u_inner_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[8].u_middle_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[9].inner_held_bits[54]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].inner_held_bits[55]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].inner_held_bits[56]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].inner_held_bits[57]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].inner_held_bits[58]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].inner_held_bits[59]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].middle_held_bits[54]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].middle_held_bits[55]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].middle_held_bits[56]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].middle_held_bits[57]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].middle_held_bits[58]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].middle_held_bits[59]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].u_inner_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[9].u_middle_held_gate/u_cell}]]\
+           [get_cells {u_handshake/held_write$_DFFE_PP_}]]\
     -to [get_clocks {trig_clk}] 8.7000
 set_max_delay -ignore_clock_latency\
     -from [get_clocks {trig_clk}]\
@@ -622,157 +472,7 @@ set_false_path -hold\
            [get_cells {u_handshake/held_wdata[7]$_DFFE_PP_}]\
            [get_cells {u_handshake/held_wdata[8]$_DFFE_PP_}]\
            [get_cells {u_handshake/held_wdata[9]$_DFFE_PP_}]\
-           [get_cells {u_handshake/held_write$_DFFE_PP_}]\
-           [get_cells {u_pair_search/g_group[0].inner_held_bits[0]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].inner_held_bits[1]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].inner_held_bits[2]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].inner_held_bits[3]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].inner_held_bits[4]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].inner_held_bits[5]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].middle_held_bits[0]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].middle_held_bits[1]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].middle_held_bits[2]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].middle_held_bits[3]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].middle_held_bits[4]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].middle_held_bits[5]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[0].u_inner_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[0].u_middle_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[10].inner_held_bits[60]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[10].inner_held_bits[61]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[10].inner_held_bits[62]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[10].inner_held_bits[63]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[10].middle_held_bits[60]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[10].middle_held_bits[61]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[10].middle_held_bits[62]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[10].middle_held_bits[63]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[10].u_inner_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[10].u_middle_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[1].inner_held_bits[10]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].inner_held_bits[11]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].inner_held_bits[6]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].inner_held_bits[7]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].inner_held_bits[8]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].inner_held_bits[9]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].middle_held_bits[10]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].middle_held_bits[11]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].middle_held_bits[6]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].middle_held_bits[7]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].middle_held_bits[8]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].middle_held_bits[9]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[1].u_inner_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[1].u_middle_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[2].inner_held_bits[12]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].inner_held_bits[13]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].inner_held_bits[14]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].inner_held_bits[15]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].inner_held_bits[16]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].inner_held_bits[17]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].middle_held_bits[12]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].middle_held_bits[13]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].middle_held_bits[14]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].middle_held_bits[15]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].middle_held_bits[16]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].middle_held_bits[17]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[2].u_inner_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[2].u_middle_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[3].inner_held_bits[18]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].inner_held_bits[19]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].inner_held_bits[20]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].inner_held_bits[21]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].inner_held_bits[22]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].inner_held_bits[23]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].middle_held_bits[18]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].middle_held_bits[19]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].middle_held_bits[20]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].middle_held_bits[21]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].middle_held_bits[22]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].middle_held_bits[23]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[3].u_inner_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[3].u_middle_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[4].inner_held_bits[24]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].inner_held_bits[25]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].inner_held_bits[26]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].inner_held_bits[27]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].inner_held_bits[28]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].inner_held_bits[29]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].middle_held_bits[24]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].middle_held_bits[25]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].middle_held_bits[26]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].middle_held_bits[27]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].middle_held_bits[28]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].middle_held_bits[29]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[4].u_inner_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[4].u_middle_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[5].inner_held_bits[30]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].inner_held_bits[31]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].inner_held_bits[32]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].inner_held_bits[33]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].inner_held_bits[34]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].inner_held_bits[35]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].middle_held_bits[30]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].middle_held_bits[31]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].middle_held_bits[32]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].middle_held_bits[33]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].middle_held_bits[34]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].middle_held_bits[35]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[5].u_inner_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[5].u_middle_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[6].inner_held_bits[36]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].inner_held_bits[37]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].inner_held_bits[38]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].inner_held_bits[39]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].inner_held_bits[40]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].inner_held_bits[41]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].middle_held_bits[36]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].middle_held_bits[37]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].middle_held_bits[38]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].middle_held_bits[39]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].middle_held_bits[40]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].middle_held_bits[41]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[6].u_inner_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[6].u_middle_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[7].inner_held_bits[42]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].inner_held_bits[43]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].inner_held_bits[44]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].inner_held_bits[45]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].inner_held_bits[46]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].inner_held_bits[47]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].middle_held_bits[42]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].middle_held_bits[43]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].middle_held_bits[44]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].middle_held_bits[45]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].middle_held_bits[46]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].middle_held_bits[47]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[7].u_inner_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[7].u_middle_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[8].inner_held_bits[48]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].inner_held_bits[49]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].inner_held_bits[50]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].inner_held_bits[51]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].inner_held_bits[52]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].inner_held_bits[53]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].middle_held_bits[48]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].middle_held_bits[49]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].middle_held_bits[50]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].middle_held_bits[51]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].middle_held_bits[52]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].middle_held_bits[53]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[8].u_inner_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[8].u_middle_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[9].inner_held_bits[54]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].inner_held_bits[55]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].inner_held_bits[56]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].inner_held_bits[57]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].inner_held_bits[58]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].inner_held_bits[59]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].middle_held_bits[54]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].middle_held_bits[55]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].middle_held_bits[56]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].middle_held_bits[57]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].middle_held_bits[58]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].middle_held_bits[59]$_DFF_PN0_}]\
-           [get_cells {u_pair_search/g_group[9].u_inner_held_gate/u_cell}]\
-           [get_cells {u_pair_search/g_group[9].u_middle_held_gate/u_cell}]]\
+           [get_cells {u_handshake/held_write$_DFFE_PP_}]]\
     -to [get_clocks {trig_clk}]
 set_false_path -hold\
     -from [get_clocks {trig_clk}]\
