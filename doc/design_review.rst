@@ -31,9 +31,9 @@ flow run that you run to check the fix. The status is ``passes`` when that
 test exists and passes at commit 825d7a0 (rows DR-7 and DR-8: in run r1 of
 the frozen RTL, ``runs/routed-first.rst``; rows DR-14 and E-1 to E-5: in
 run r4, ``runs/signoff.rst`` and ``runs/closure-fourth.rst``; row D: with the change to event control that fixes
-it, commit 5b338d9; rows PR-1 to PR-5 and CK-1 to CK-8: in builds t4
-and t5 of release 1.1, ``runs/closing-release-1.1.rst``, neither signed
-off), and ``open`` when it does not
+it, commit 5b338d9; rows PR-1 to PR-5 and CK-1 to CK-8: in build r15 of
+release 1.1, signed off, and builds t4 and t5 before it,
+``runs/closing-release-1.1.rst``), and ``open`` when it does not
 exist yet or has not passed.
 
 .. list-table::
@@ -385,7 +385,7 @@ exist yet or has not passed.
        cycle by cycle, on the bench's cases and on random traffic at
        saturated pacing.
      - ``make unit-equiv`` (in ``make ci``); the bench, 16 of 16 runs,
-       in build t4's sign-off
+       in build r15's sign-off
      - passes
    * - PR-2
      - One ``sg13g2_slgcp_1``, the kit's only gate, driving a 12-bit word
@@ -397,9 +397,9 @@ exist yet or has not passed.
        of 8. A saving table for each bank, from the power of release 1.0 at
        the workload, is summed past the target and sets which banks are
        gated.
-     - ``runs/power-baseline.rst``; sign-off clock slew in build t4:
-       139.5 ps at typical with 5 registers a gate (t3: 516.62 ps
-       with up to 7); power 54.467 mW in t4
+     - ``runs/power-baseline.rst``; sign-off clock slew in build r15:
+       136.7 ps at typical with 4 registers a gate (r13: 159.1 ps with 5;
+       t3: 516.62 ps with up to 7); power 52.995 mW in r15
      - passes
    * - PR-3
      - Gated registers copied by the clone stage lie up to 1.9 mm from
@@ -409,8 +409,8 @@ exist yet or has not passed.
      - The clone stage copies the gate with each copy group, on the same
        enable and test-enable nets, named without '/'. Repair clones no
        gate. The tree stage reports each gate's register span.
-     - tree stage report (``reports/cts_gates.txt``); build t4: 27
-       gate copies in the clone stage, sign-off port skew 0.210 ns
+     - tree stage report (``reports/cts_gates.txt``); build r15: 23
+       gate copies in the clone stage, sign-off port skew 0.166 ns
      - passes
    * - PR-4
      - Views committed and compared by ``[[rebuilt]]`` cannot come from the
@@ -420,8 +420,10 @@ exist yet or has not passed.
      - The order is: the closing build, then the commit of ``views/``, then
        one ``make signoff`` from a clean checkout at that commit. Two builds
        of one commit are first shown to write the same LEF and SDC.
-     - views of build t5 committed; the clean ``make signoff`` at that
-       commit and the comparison of two complete builds not yet run
+     - views of build r15 committed after its views stage and before its
+       sign-off run, whose rebuilt check passed 5 of 5; r15 reused r13's
+       databases up to placement, so it is no clean build, and two
+       complete builds of one commit are not compared
      - open
    * - PR-5
      - Power, hold margin, latency spread and "no clock cell after
@@ -431,9 +433,9 @@ exist yet or has not passed.
        0.010 ns) are goals in ``signoff/blackcap_rms.toml``. Own scripts
        measure the latency spread over the ``trig_clk`` register clock pins
        and list the clock-net cells of the routed and final databases.
-     - sign-off goals 5 of 5 in build t4 (power 54.467 mW, hold
-       +0.041 ns); ``scripts/clock_latency_spread.tcl``,
-       ``scripts/clock_net_cells.tcl``
+     - sign-off goals 5 of 5 in build r15 (power 52.995 mW, hold
+       +0.041 ns); ``scripts/clock_latency_spread.tcl`` (0.661 ns),
+       ``scripts/clock_net_cells.tcl`` (equal)
      - passes
    * - CK-1
      - The spine is balanced, but the leaf trees below the taps are not:
@@ -488,7 +490,7 @@ exist yet or has not passed.
        removed.
      - port registers -0.257 to +0.121 ns about the mean at slow, -0.110 to
        +0.063 ns at fast (c0 before its ECO: -0.063 to +0.681 ns); sign-off
-       port skew 0.210 ns in build t4, with no ECO clock step (r4: 0.479
+       port skew 0.166 ns in build r15, with no ECO clock step (r4: 0.479
        ns)
      - passes
    * - CK-5
@@ -526,15 +528,16 @@ exist yet or has not passed.
        about six registers within 150 ps at typical.
      - serious
      - The tree stage moves each gate to the middle of its registers and
-       copies it at its register groups, at most ``CTS_GATE_FANOUT`` = 5
+       copies it at its register groups, at most ``CTS_GATE_FANOUT`` = 4
        registers within 60 um of half perimeter, on the same enable and
        test enable, named without '/'. Each gate drives its registers
        directly. Trial t3 ran with 7 registers a gate and left uncopied
        gates where placement had put them: 342 clock pins over 150 ps at
-       typical (``runs/gating-first.rst``).
+       typical (``runs/gating-first.rst``). Build r13, with 5 registers a
+       gate, read up to 159.1 ps behind three gates.
      - c1: clock slew at typical 0.140 ns at most (c0: 0.110 ns), 697
-       gates; build t4 on the gated RTL: 2,442 gates, sign-off clock slew
-       139.5 ps at typical, sign-off equivalence 6 of 6
+       gates; build r15 on the gated RTL: 2,418 gates, sign-off clock slew
+       136.7 ps at typical, sign-off equivalence 6 of 6
      - passes
    * - CK-8
      - In run r4 the routed ECO added 17 clock buffers, and it can add
@@ -545,5 +548,5 @@ exist yet or has not passed.
        step could act: each macro's last clock buffer stands beside its
        pins, and every gated port register is on its gate.
      - clock-net cells of the detailed-route and final databases
-       (``scripts/clock_net_cells.tcl``): equal in build t5
+       (``scripts/clock_net_cells.tcl``): equal in build r15
      - passes

@@ -423,11 +423,12 @@ The distribution of ``trig_clk`` is built in the tree stage
 - leaf trees from each tap, built by the tree builder on the tap nets, with
   leaves of at most 8 sinks, the Liberty fanout limit;
 - each clock gate at the middle of its registers, as a sink of its
-  region's tree: a gate with more than ``CTS_GATE_FANOUT`` (5) registers,
+  region's tree: a gate with more than ``CTS_GATE_FANOUT`` (4) registers,
   or with registers more than 60 um apart, is copied at each register
   group, on the same enable and test enable nets, and drives its registers
   directly (trial t3 read up to 188 ps of clock slew at typical on gates
-  of seven registers, ``runs/gating-first.rst``);
+  of seven registers, ``runs/gating-first.rst``, and build r13 up to 159.1
+  ps on gates of five, ``runs/closing-release-1.1.rst``);
 - a leaf net on which a load sees more than ``CTS_LEAF_SPLIT_SLEW`` (120
   ps) at typical with placement parasitics is split, with a copy of its
   leaf buffer at each far group of loads;
@@ -601,9 +602,10 @@ global route    Metal2 to Metal5, no overflow allowed; slew, capacitance
 detail route    Metal2 to Metal5 on 14 threads; one round of diodes
 eco             extraction, then, on the extracted parasitics with the
                 diodes off their nets: slew and capacitance repair with 10%
-                margins and no repeater weaker than sg13g2_buf_4; setup and
-                hold repair without pin swaps, with new nets timed at
-                0.21 fF per um of half perimeter, for up to 3 rounds; a
+                margins and no repeater weaker than sg13g2_buf_4; setup
+                (0.10 ns margin) and hold repair without pin swaps, with
+                new nets timed at 0.21 fF per um of half perimeter, for up
+                to 3 rounds; a
                 buffer at each driver over its capacitance limit, clock
                 drivers excepted, with the diodes on and the slow
                 capacitance raised by 20%; no clock cell added; only new and

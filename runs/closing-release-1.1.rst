@@ -1,5 +1,5 @@
 Closing release 1.1: builds t4a, t4, r11, t5, r13 and r15
-=========================================================
+==========================================================
 
 These runs close release 1.1 at release 1.0's outline (die 3,592.64 x
 915.86 um). Builds t4a to t5 run the RTL of commit de1c578 (the pair search's
@@ -210,3 +210,53 @@ Commit 50b9fcd makes the ECO repair setup to a margin of 0.10 ns, and
 commit ab9c8cc gives a gate at most 4 registers. Build r15 reuses r13's
 databases up to placement and redoes the tree stage and every stage after
 it.
+
+Build r15: commit ab9c8cc, signed off
+-------------------------------------
+
+r15 is r13's clone, moved to commit ab9c8cc, with ``make signoff`` run
+again: the stages up to placement were up to date (their inputs equal
+r13's), and the tree stage and every stage after it ran again. Once the
+views were written, and before the sign-off run started, they were
+committed (9097bb5) and the clone moved to that commit, so that the
+sign-off run compared them with the build.
+
+- Tree stage: 2,418 gates, at most 4 registers and 60 um of register span
+  each.
+- Repair after the tree: setup -0.127 ns, hold +0.051 ns. Global route:
+  setup +0.062 ns, hold +0.048 ns at fast, no overflow. Detailed route: 0
+  markers (1,280 s).
+- ECO: -0.246 ns before its repair, +0.118 ns after its first round with
+  the new nets' wire estimated (target +0.10 ns); 46 drivers buffered over
+  their capacitance limit; 59 cells added, 77 nets routed again (1,723 s).
+- Final: 67,929 standard cells, 1,283,276 um2; the views session read
+  setup +0.060 ns at slow.
+
+``make signoff`` ended::
+
+    SIGNOFF PASS blackcap_rms: 30 passed; not applicable: frozen, levels, faults, record
+    signoff-own: 9 passed, 0 failed
+
+=====================================  ==================  ==================
+figure                                 release 1.0 (r10)   r15
+=====================================  ==================  ==================
+power at the workload, typical         82.570 mW           52.995 mW
+- clock                                41.718 mW           32.276 mW
+- sequential                           33.491 mW           13.638 mW
+- combinational                        4.509 mW            4.225 mW
+- macro                                2.852 mW            2.856 mW
+setup at slow, func                    +0.221 ns           +0.060 ns
+hold, least over corners and modes     +0.003 ns           +0.041 ns
+clock slew at typical                  85.6 ps (r4)        136.7 ps
+port skew                              0.479 ns (r4)       0.166 ns
+latency at slow, least / mean / most   2.463 / 3.020 /     2.199 / 2.559 /
+                                       3.649 ns            2.861 ns
+DRC deck                               3,489 s (r4)        3,186 s
+=====================================  ==================  ==================
+
+Power is 35.8% below release 1.0. The worst setup path runs from the outer
+ingest's port register ``port_word[16]`` into the enable of
+``clock_gate_612``; the pair search's remaining flags, r13's worst, pass.
+The worst hold is the inner ingest's write address into the inner buffer
+(+0.041 ns at fast). The stage report (``reports/engine_stages.txt``)
+gives s1 0.331 ns of slack.

@@ -4,7 +4,7 @@ Runs
 One row for each flow run that decided something. Setup figures are at
 slow_1p08V_125C with 5% derates and 0.26 ns uncertainty, with ideal clocks
 before the tree; hold is at fast_1p32V_m40C. Area is the placed
-standard-cell area. The rows of r1, r2, r3a, r3b, r3, r4 and r10 at sign-off give sign-off's
+standard-cell area. The rows of r1, r2, r3a, r3b, r3, r4, r10, r13 and r15 at sign-off give sign-off's
 figures on the extracted final layout (hold over every corner and mode; r1's
 worst hold miss is at the slow corner). Row r2e1 is the first routed ECO of
 r2, measured by the flow's own extraction and not signed off. Rows r4a to
@@ -86,4 +86,6 @@ t5     de1c578/     routed, ECO,    +0.089       n/a           +0.012      0    
 r13    259ebb1      routed, ECO,    -0.077       -0.254        +0.046      0         n/a    1.285        :doc:`closing-release-1.1`,
                     sign-off in                                                                          :doc:`lost-layers`
                     part
+r15    ab9c8cc      routed, ECO,    +0.060       0.0           +0.041      0         0      1.283        :doc:`closing-release-1.1`
+                    sign-off
 =====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================
