@@ -135,12 +135,12 @@ middle layer, behind an inner first word with another tag that waits for its
 slot. Only a decision frees the table or the slot, and none is taken without
 that layer's head. So when the inner or middle layer has no head, its first
 word waits in one of these two ways and no event issues, the tag of that
-word stands in for the layer's head from the next cycle on. The shown tag is
-newer than every head of the other layers, so the oldest heads retire and
-the search moves on; a shown tag never starts an event and is never
-retired. In every other state the decisions are those of release 1.0
-(``make unit-equiv``). Cases ``lost_layers`` and the streams of ``make
-lost-stress`` cover it.
+word stands in for the layer's head from the next cycle on. A later word of
+that layer cannot carry an older tag, so the heads of the other layers that
+are older than the shown tag retire and the search moves on. A shown tag
+never starts an event and is never retired. In every other state the
+decisions are those of release 1.0 (``make unit-equiv``). Cases
+``lost_layers`` and the streams of ``make lost-stress`` cover it.
 
 Records leave in the order in which events start or are retired.
 

@@ -51,12 +51,12 @@ something that only a decision can free, while no event issues. The pair
 search reports such a word (``inner_waiting``, ``middle_waiting``), and
 event control takes its tag in place of the missing head one cycle later
 (``shown``, ``shown_tag`` in ``rtl/bc_event_ctrl.sv``; ``doc/plan.rst``,
-Event control). A shown tag is newer than the heads of the other layers, so
-the oldest heads retire, which frees the issuing table or the slot. It never
-starts an event. The argument that nothing else changes: when the condition
-holds, release 1.0 can never leave that state, since a decision needs the
-missing head and the table or slot frees only by a decision or by an
-issuing event, which the condition excludes.
+Event control). The heads of the other layers that are older than the
+shown tag retire, which frees the issuing table or the slot. A shown tag
+never starts an event. The argument that nothing else changes: when the
+condition holds, release 1.0 can never leave that state, since a decision
+needs the missing head and the table or slot frees only by a decision or by
+an issuing event, which the condition excludes.
 
 Tests
 -----
