@@ -57,10 +57,16 @@ signoff-full:
 # Rebuild everything to the GDS, the ECO included, run the sign-off command
 # on it, then the project's own checks on the same build. The target fails
 # when an own check fails, and otherwise returns the sign-off command's status.
+# The strict antenna check, the longest own check, runs beside the sign-off
+# command.
 signoff: gds
-	@status=0; signoff run $(SIGNOFF_CONFIG) --record || status=$$?; \
-	  $(MAKE) --no-print-directory signoff-own || exit 1; \
-	  echo "signoff: the project's own checks passed; the sign-off command returned $$status"; \
+	@sh scripts/antenna_strict.sh $(FLOW_BUILD)/final.gds > $(FLOW_BUILD)/antenna_strict.log 2>&1 & strict=$$!; \
+	  status=0; signoff run $(SIGNOFF_CONFIG) --record || status=$$?; \
+	  strict_status=0; wait $$strict || strict_status=$$?; \
+	  cat $(FLOW_BUILD)/antenna_strict.log; \
+	  $(MAKE) --no-print-directory $(OWN_CHECKS) || exit 1; \
+	  [ $$strict_status -eq 0 ] || { echo "signoff: the strict antenna check failed"; exit 1; }; \
+	  echo "signoff: the project's own checks passed (10 of 10); the sign-off command returned $$status"; \
 	  exit $$status
 
 # The project's own checks on the final build: chain flush and latency on the
@@ -68,9 +74,17 @@ signoff: gds
 # floorplan, utilization and scan check on the final database, the
 # cloned-register list from it, the views read with their parasitics, the
 # register latency spread at slow and the clock cells before and after the
-# routed ECO. The engine stage report is part of gds.
-signoff-own: chain-flush netlist-latency xcheck scan-capture check-final cloned-registers check-views clock-latency clock-cells
-	@echo "signoff-own: 9 passed, 0 failed"
+# routed ECO, and the strict antenna check on the GDS. The engine stage
+# report is part of gds.
+OWN_CHECKS := chain-flush netlist-latency xcheck scan-capture check-final cloned-registers check-views clock-latency clock-cells
+signoff-own: $(OWN_CHECKS) antenna-strict
+	@echo "signoff-own: 10 passed, 0 failed"
+
+# Antenna ratios on the GDS with the macros' own metal and gates, each
+# diffusion counted from the metal that joins it (scripts/antenna_strict.sh)
+.PHONY: antenna-strict
+antenna-strict:
+	sh scripts/antenna_strict.sh $(FLOW_BUILD)/final.gds
 
 # Floorplan, utilization and scan check on the final database
 check-final:

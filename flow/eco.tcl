@@ -6,6 +6,7 @@
 # what is left and routes the changes.
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 set ::clock_tree_built 1
 load_stage 7_2_detail_route
 set block [ord::get_db_block]
@@ -71,6 +72,10 @@ proc electrical_violations {file} {
 # diodes on, the 169 nets that carry them were split by sg13g2_buf_1
 # buffers sized without wire, which drove up to 0.5 pF once routed. The
 # diodes go back on the same nets after the repair, so their wires stay.
+# The macro diodes (flow/macro_diodes.tcl) come off too: kept on, they
+# took 35 nets of the layout at global route over the fanout limit of 8
+# that the repair reads (clone trees among them). The extracted wire to
+# each diode stays on its net; only the diode's pin, 1.1 fF, is not timed.
 set diodes {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "sg13g2_antennanp"} continue
@@ -121,6 +126,9 @@ proc reconnect_diodes {} {
   # A diode whose net the repair removed stays unconnected; the antenna
   # rounds after the reroute check every net again.
   puts "ECO: [expr {[llength $diodes] - $lost}] antenna diodes back on their nets, $lost left unconnected (their nets were removed)"
+  # A macro diode goes on the net of the pin that it protects, which is
+  # another net where the repair put a buffer in front of that pin
+  macro_diodes_reconnect $block
 }
 
 # Note each cell's master and place before the repair
@@ -139,6 +147,7 @@ set eco_rerouted_nets {}
 if {!$fix_setup && !$fix_hold && !$fix_electrical} {
   reconnect_diodes
   puts "ECO: nothing to fix"
+  macro_diodes_report $block $reports/eco_macro_diodes.txt
   save_stage 8_eco
   exit
 }
@@ -288,6 +297,10 @@ foreach name [capacitance_violators] {
 }
 puts "ECO: $cap_buffers drivers over their capacitance limit buffered at the pin"
 
+# A cell that the repair put at a macro output gets its diode
+# The new diodes are legalized and routed with the other new cells.
+macro_diodes_add $block
+
 # Legalize only the new and resized cells
 # Every other cell is locked, so that its wires stay valid.
 set locked {}
@@ -347,5 +360,6 @@ while {[check_antennas] && $round < $::env(ECO_ANTENNA_ROUNDS)} {
 }
 check_antennas -report_file $reports/eco_antennas.rpt
 global_connect
+macro_diodes_report $block $reports/eco_macro_diodes.txt
 
 save_stage 8_eco

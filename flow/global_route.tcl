@@ -1,6 +1,7 @@
 # Global routing and antenna repair
 
 source [file join [file dirname [info script]] load.tcl]
+source [file join [file dirname [info script]] macro_diodes.tcl]
 set ::clock_tree_built 1
 load_stage 6_2_cts_repair
 set block [ord::get_db_block]
@@ -48,14 +49,17 @@ proc route_timing {label file} {
 }
 route_timing "before repair" $reports/grt_electrical_before.rpt
 
-# Repair with global-route parasitics
+# Repair with global-route parasitics, then put diodes at the macros
 # The wire model tracks sign-off's extraction at each corner
 # (flow/wire_model.tcl), so slew, capacitance, setup and hold are repaired
 # here with margins, and detailed routing starts from a met design. Hold
 # is repaired at every loaded corner: slow, typical and fast. Repair
 # clones no gate, as in every stage after placement.
+# The macro diodes (flow/macro_diodes.tcl) come after the repair, which
+# puts buffers in front of macro pins, and before any wire is routed in
+# detail; the incremental global route takes their nets.
+global_route -start_incremental
 if {$::env(GRT_REPAIR)} {
-  global_route -start_incremental
   repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -cap_margin $::env(GRT_CAP_MARGIN)
   set slack [worst_slack -corner slow -max]
   if {$slack < $::env(GRT_SETUP_MARGIN) && $slack >= -$::env(REPAIR_TIMING_MAX_MISS)} {
@@ -63,12 +67,15 @@ if {$::env(GRT_REPAIR)} {
       -repair_tns $::env(REPAIR_TNS_PERCENT) -max_passes $::env(REPAIR_MAX_PASSES)
   }
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-  detailed_placement
-  check_placement -verbose
-  global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
-  estimate_parasitics -global_routing
-  route_timing "after repair" $reports/grt_electrical_after.rpt
 }
+macro_diodes_add $block
+global_connect
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $reports/congestion_repair.rpt
+estimate_parasitics -global_routing
+macro_diodes_report $block $reports/grt_macro_diodes.txt
+route_timing "after repair and macro diodes" $reports/grt_electrical_after.rpt
 
 # Repair antennas with diodes
 repair_antennas sg13g2_antennanp -iterations $::env(GRT_ANTENNA_ITERATIONS) \
