@@ -598,7 +598,9 @@ repair          SDC read again with the tree built; slew, setup and hold
 global route    Metal2 to Metal5, no overflow allowed; slew, capacitance
                 (10% margins), setup (0.10 ns margin) and hold repaired on
                 the global-route parasitics at slow, typical and fast;
-                diodes at a 30% ratio margin
+                after the repair, a diode beside each macro input and each
+                cell input that a macro output drives (section Antenna
+                diodes at the macros); diodes at a 30% ratio margin
 detail route    Metal2 to Metal5 on 14 threads; one round of diodes
 eco             extraction, then, on the extracted parasitics with the
                 diodes off their nets: slew and capacitance repair with 10%
@@ -610,7 +612,9 @@ eco             extraction, then, on the extracted parasitics with the
                 drivers excepted, with the diodes on and the slow
                 capacitance raised by 20%; no clock cell added; only new and
                 resized cells move, and only their nets are routed again, on
-                14 threads; up to four rounds of diodes
+                14 threads; up to four rounds of diodes; each macro diode
+                back on the net of the pin that it protects, and a diode
+                for a cell put at a macro output
 finish          fill cells (no decap), the final database, DEF and GDS
 views           abstract LEF, netlist, SDC, and SPEF and Liberty for the slow
                 and the fast corner, each corner in a session of its own
@@ -624,3 +628,34 @@ that the stage sets.
 
 ``make gds-routed`` runs the finish, the views and the stage report from
 the detailed-route database, with the ECO left out.
+
+Antenna diodes at the macros
+----------------------------
+
+``check_antennas`` sees a macro only through its LEF. The SRAM LEFs give
+each input a gate area and part of the macro's own wire, and a macro's
+output driver joins its pin only through the macro's metal. On the GDS,
+with the metal and gates inside the macros, a net into a macro input can
+break the technology LEF's cumulative ratio of 200 where the routed wire on
+the macro side reaches its driver only through a higher metal; the layout
+of commit a8fbbfa had three such nets (``runs/antenna-macros.rst``).
+
+The global-route stage therefore puts one ``sg13g2_antennanp`` beside each
+signal input of each macro, clock, BIST and tied pins included, and beside
+each cell input that a macro output drives, after the repair that puts
+buffers in front of macro pins and before any wire is routed in detail
+(``flow/macro_diodes.tcl``). Each diode is placed outside the macro halo
+on the pin's side, or at its cell, legalized, and joined to the net on
+Metal1, so that it counts from the lowest metal up. It keeps the pin that
+it protects in the database property ``macro_diode_pin``. The routed ECO
+takes it off its net for the repair with the other diodes, puts it back
+on the net of that pin, and adds a diode for a cell that it puts at a macro
+output. Both stages fail when a pin has no diode on its net, and write the
+list with each diode's distance from its pin
+(``reports/grt_macro_diodes.txt``, ``reports/eco_macro_diodes.txt`` in the
+build folder).
+
+The own check ``make antenna-strict`` (``scripts/antenna_strict.sh``) runs
+the kit's antenna deck on the GDS in a copy, written at run time, in which
+a diffusion counts only from the metal that joins it. It fails on any
+marker, and it runs beside the ``signoff`` command in ``make signoff``.
