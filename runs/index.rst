@@ -88,4 +88,9 @@ r13    259ebb1      routed, ECO,    -0.077       -0.254        +0.046      0    
                     part
 r15    ab9c8cc      routed, ECO,    +0.060       0.0           +0.041      0         0      1.283        :doc:`closing-release-1.1`
                     sign-off
+r15b   a8fbbfa      routed, ECO,    n/a          n/a           n/a         0         n/a    n/a          :doc:`antenna-macros`
+                    strict antenna
+r16    5ef9859/     routed, ECO,    -0.061       n/a           -0.003      0         n/a    n/a          :doc:`antenna-macros`
+       6f9adfc      sign-off in
+                    part
 =====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================
