@@ -67,3 +67,23 @@ counts, while r15b ran beside it. Its views were committed at 6f9adfc, and
   the standard-cell area, which r15b has at the same place and ratio. No
   gate of a macro, and no gate on a net of a macro pin, is over the limit.
   The check fails on these six gates.
+
+``make signoff`` at 6f9adfc ran the ``signoff`` command on r16: SIGNOFF
+FAIL, 27 checks passed (DRC 3 of 3 items in 5,745 s, LVS 12 of 12,
+antenna 1 of 1 by ``check_antennas``, routing 6 of 6), and these fail:
+
+- capacitance at slow, modes func and shift:
+  ``u_outer_bank/u_macro_2/u_macro/B_DOUT[11]`` 69.3 fF and
+  ``u_middle_buffer/u_macro/B_DOUT[9]`` 65.68 fF, against 64 fF. Each net
+  carries one register and its macro diode; the ECO's capacitance check,
+  on the slow extraction raised by 20%, did not flag them.
+- setup, func, slow: -0.061 ns, ``u_pair_search/remaining[32]`` to
+  ``remaining[17]``, 1 endpoint. The ECO read +0.103 ns after its repair.
+- hold, func, fast: -0.003 ns, ``u_ingest_middle/wr_addr[1]`` to
+  ``u_middle_buffer/u_macro/A_ADDR[1]``, 1 endpoint, and the hold goal of
+  +0.010 ns with it. The ECO read +0.028 ns with every diode off its net
+  and repaired no hold, since it repairs hold only below 0.
+
+Power at the workload 53.03 mW (r15: 53.00 mW). Of the own checks that
+follow the command, the chain flush passed (9 chains); the run was stopped
+before the others.
