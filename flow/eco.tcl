@@ -1,18 +1,33 @@
 # Routed ECO
 
-# The stage runs twice. With ECO_STEP=extract it writes the parasitics of
-# the routed database; extraction drops the router's patches, so that
+# The ECO runs in passes (flow/post.mk). Pass 1 reads the routed database
+# 7_2_detail_route and pass 2 reads what pass 1 wrote, so that pass 2
+# judges pass 1's new wires on their extracted parasitics. In build r16,
+# with one pass, the nets that the ECO routed ran beside macro outputs:
+# u_outer_bank/u_macro_2/u_macro/B_DOUT[11] gained 37 fF of coupling to
+# two of them, and sign-off read 69.3 fF against 64 fF where the ECO,
+# before routing them, had read it under its limit.
+#
+# Each pass runs twice. With ECO_STEP=extract it writes the parasitics of
+# its input database; extraction drops the router's patches, so that
 # session writes no database. With ECO_STEP=repair it reads them, fixes
-# what is left and routes the changes.
+# what is left, routes the changes and writes ECO_OUTPUT.
 
 source [file join [file dirname [info script]] load.tcl]
 source [file join [file dirname [info script]] macro_diodes.tcl]
 set ::clock_tree_built 1
-load_stage 7_2_detail_route
+load_stage $::env(ECO_INPUT)
 set block [ord::get_db_block]
 set reports $build_dir/reports
-set eco_dir $build_dir/eco
+set eco_dir $build_dir/eco/pass$::env(ECO_PASS)
 file mkdir $reports $eco_dir
+# The last pass writes 8_eco and its reports keep the names eco_*; an
+# earlier pass's reports are named eco_passN_*.
+if {$::env(ECO_OUTPUT) eq "8_eco"} {
+  set report_prefix eco
+} else {
+  set report_prefix eco_pass$::env(ECO_PASS)
+}
 set_propagated_clock [all_clocks]
 
 # Spread of the nominal extraction rules at each corner, as sign-off scales it
@@ -92,7 +107,7 @@ set slack [worst_slack -corner slow -max]
 set tns [total_negative_slack -corner slow -max]
 set hold [tcl::mathfunc::min {*}[lmap corner [flow_corners] {worst_slack -corner $corner -min}]]
 set hold_tns [total_negative_slack -corner fast -min]
-set electrical [electrical_violations $reports/eco_electrical_before.rpt]
+set electrical [electrical_violations $reports/${report_prefix}_electrical_before.rpt]
 puts [format "ECO: before, setup WNS %.3f ns, TNS %.1f ns at slow; hold WNS %.3f ns over the corners, TNS %.3f ns at fast" \
   $slack $tns $hold $hold_tns]
 puts "ECO: before, $electrical slew, capacitance and fanout violations, with the diodes off their nets"
@@ -102,7 +117,11 @@ puts "ECO: before, $electrical slew, capacitance and fanout violations, with the
 # sign-off read -0.077 ns on the pair search's remaining flags.
 set setup_margin $::env(ECO_SETUP_MARGIN)
 set fix_setup [expr {$slack < $setup_margin && $slack >= -$::env(ECO_SETUP_MAX_MISS)}]
-set fix_hold [expr {$hold < 0}]
+# Hold is repaired whenever it is under ECO_HOLD_MARGIN: in build r16 the
+# ECO read +0.028 ns, repaired none, and sign-off read -0.003 ns at
+# u_ingest_middle/wr_addr[1] to u_middle_buffer/u_macro/A_ADDR[1].
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set fix_hold [expr {$hold < $hold_margin}]
 # Slew and capacitance are repaired with margins, as at global route, so
 # the repair runs whatever the count at no margin
 set fix_electrical 1
@@ -147,8 +166,8 @@ set eco_rerouted_nets {}
 if {!$fix_setup && !$fix_hold && !$fix_electrical} {
   reconnect_diodes
   puts "ECO: nothing to fix"
-  macro_diodes_report $block $reports/eco_macro_diodes.txt
-  save_stage 8_eco
+  macro_diodes_report $block $reports/${report_prefix}_macro_diodes.txt
+  save_stage $::env(ECO_OUTPUT)
   exit
 }
 
@@ -182,7 +201,7 @@ if {$fix_setup} {
   repair_setup
 }
 if {$fix_hold} {
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  repair_timing -hold -hold_margin $hold_margin
 }
 
 # Time the new nets with a wire estimate
@@ -221,12 +240,12 @@ for {set round 1} {$round <= $::env(ECO_ESTIMATE_ROUNDS)} {incr round} {
   set hold [tcl::mathfunc::min {*}[lmap corner [flow_corners] {worst_slack -corner $corner -min}]]
   puts [format "ECO: round %d, with the new nets' wire estimated, setup WNS %.3f ns at slow; hold WNS %.3f ns over the corners" \
     $round $slack $hold]
-  if {$slack >= $setup_margin && $hold >= 0} break
+  if {$slack >= $setup_margin && $hold >= $hold_margin} break
   if {$slack < $setup_margin} {
     repair_setup
   }
-  if {[tcl::mathfunc::min {*}[lmap corner [flow_corners] {worst_slack -corner $corner -min}]] < 0} {
-    repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
+  if {[tcl::mathfunc::min {*}[lmap corner [flow_corners] {worst_slack -corner $corner -min}]] < $hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin
   }
 }
 
@@ -290,9 +309,12 @@ foreach name [capacitance_violators] {
   set box [[$db_inst findITerm [get_property $pin lib_pin_name]] getBBox]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+  # Each pass names its buffers apart: eco_cap_buffer_N in pass 1,
+  # eco2_cap_buffer_N in pass 2
+  set tag [expr {$::env(ECO_PASS) == 1 ? "eco" : "eco$::env(ECO_PASS)"}]
   insert_buffer -buffer_cell $::env(ECO_CAP_BUFFER) -net $net -location $location \
-    -buffer_name eco_cap_buffer_$cap_buffers -net_name eco_cap_net_$cap_buffers
-  puts "ECO: buffer eco_cap_buffer_$cap_buffers at $name, over its capacitance limit"
+    -buffer_name ${tag}_cap_buffer_$cap_buffers -net_name ${tag}_cap_net_$cap_buffers
+  puts "ECO: buffer ${tag}_cap_buffer_$cap_buffers at $name, over its capacitance limit"
   incr cap_buffers
 }
 puts "ECO: $cap_buffers drivers over their capacitance limit buffered at the pin"
@@ -345,21 +367,43 @@ dict for {name net} $touched {
   }
 }
 puts "ECO: [expr {[sta::network_leaf_instance_count] - [dict size $before]}] cells added, $rerouted nets to route again"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+global_route -end_incremental -congestion_report_file $reports/congestion_${report_prefix}.rpt
 
 # Route the changes and repair their antennas
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set arguments [list -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/eco_route_drc.rpt -verbose 1]
+set arguments [list -droute_end_iter $::env(DRT_END_ITERATION) -output_drc $reports/${report_prefix}_route_drc.rpt -verbose 1]
 detailed_route {*}$arguments
+
+# A round runs while repair_antennas finds a net within GRT_ANTENNA_MARGIN
+# (%) of the limit and gives it a diode, not only while check_antennas
+# finds one over it. check_antennas counts a driver's diffusion at every
+# layer, and the strict antenna check only from the metal that joins it:
+# in build r16 the reset net u_outer_bank/net2094 read 198.2 on Metal4 at
+# u_outer_bank/occupancy[92] (its driver joined on Metal5), check_antennas
+# passed it, and the strict check read 201.7.
+proc antenna_diode_count {block} {
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sg13g2_antennanp"} {
+      incr count
+    }
+  }
+  return $count
+}
 set round 0
-while {[check_antennas] && $round < $::env(ECO_ANTENNA_ROUNDS)} {
-  incr round
+while {$round < $::env(ECO_ANTENNA_ROUNDS)} {
+  set count [antenna_diode_count $block]
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin $::env(GRT_ANTENNA_MARGIN)
+  set added [expr {[antenna_diode_count $block] - $count}]
+  if {$added == 0} break
+  incr round
+  puts "ECO: antenna round $round, $added diodes on nets within $::env(GRT_ANTENNA_MARGIN)% of the limit"
   detailed_route {*}$arguments
 }
-check_antennas -report_file $reports/eco_antennas.rpt
+puts "ECO: $round antenna rounds"
+check_antennas -report_file $reports/${report_prefix}_antennas.rpt
 global_connect
-macro_diodes_report $block $reports/eco_macro_diodes.txt
+macro_diodes_report $block $reports/${report_prefix}_macro_diodes.txt
 
-save_stage 8_eco
+save_stage $::env(ECO_OUTPUT)

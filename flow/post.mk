@@ -149,16 +149,23 @@ define route_stage
   $(DRT_OPENROAD) $(FLOW_DIR)/detail_route.tcl
 endef
 
-# Extract the routed database, then fix what is left
-define eco_stage
-@$(STAGE) eco_extract $(FLOW_BUILD)/eco/slow.spef \
-  "$(FLOW_BUILD)/7_2_detail_route.odb $(FLOW_DIR)/eco.tcl $(POST_COMMON) $(RCX_RULES)" \
+# Extract the routed database, then fix what is left, in two passes
+# Pass 1 reads the routed database and pass 2 what pass 1 wrote, so that
+# pass 2 reads pass 1's new wires extracted (flow/eco.tcl).
+# eco_pass(PASS, INPUT, OUTPUT)
+define eco_pass
+@$(STAGE) eco$(1)_extract $(FLOW_BUILD)/eco/pass$(1)/slow.spef \
+  "$(FLOW_BUILD)/$(2).odb $(FLOW_DIR)/eco.tcl $(POST_COMMON) $(RCX_RULES)" \
   "$(POST_THREAD_SETTING)" \
-  env ECO_STEP=extract $(POST_OPENROAD) $(FLOW_DIR)/eco.tcl
-@$(STAGE) eco $(FLOW_BUILD)/8_eco.odb \
-  "$(FLOW_BUILD)/7_2_detail_route.odb $(FLOW_BUILD)/eco/slow.spef $(FLOW_BUILD)/eco/typ.spef $(FLOW_BUILD)/eco/fast.spef $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/macro_diodes.tcl $(POST_COMMON)" \
+  env ECO_STEP=extract ECO_PASS=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(POST_OPENROAD) $(FLOW_DIR)/eco.tcl
+@$(STAGE) eco$(1) $(FLOW_BUILD)/$(3).odb \
+  "$(FLOW_BUILD)/$(2).odb $(FLOW_BUILD)/eco/pass$(1)/slow.spef $(FLOW_BUILD)/eco/pass$(1)/typ.spef $(FLOW_BUILD)/eco/pass$(1)/fast.spef $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/macro_diodes.tcl $(POST_COMMON)" \
   "$(call settings,MACRO_HALO ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_CAP_BUFFER ECO_CAP_CHECK_MARGIN ECO_WEAK_REPEATERS ECO_SETUP_MAX_MISS ECO_SETUP_MARGIN ECO_HOLD_MARGIN ECO_WIRE_CAP ECO_ESTIMATE_ROUNDS REPAIR_TNS_PERCENT REPAIR_MAX_PASSES DRT_END_ITERATION ECO_ANTENNA_ROUNDS GRT_ANTENNA_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER) DRT_THREADS=$(DRT_THREADS)" \
-  env ECO_STEP=repair $(DRT_OPENROAD) $(FLOW_DIR)/eco.tcl
+  env ECO_STEP=repair ECO_PASS=$(1) ECO_INPUT=$(2) ECO_OUTPUT=$(3) $(DRT_OPENROAD) $(FLOW_DIR)/eco.tcl
+endef
+define eco_stage
+$(call eco_pass,1,7_2_detail_route,8_1_eco)
+$(call eco_pass,2,8_1_eco,8_eco)
 endef
 
 # Fill, write the final database and DEF, and stream the GDS with KLayout
