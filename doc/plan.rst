@@ -602,19 +602,23 @@ global route    Metal2 to Metal5, no overflow allowed; slew, capacitance
                 cell input that a macro output drives (section Antenna
                 diodes at the macros); diodes at a 30% ratio margin
 detail route    Metal2 to Metal5 on 14 threads; one round of diodes
-eco             extraction, then, on the extracted parasitics with the
+eco             two passes, the second on the first's database, so that
+                it reads the first's new wires extracted; each pass:
+                extraction, then, on the extracted parasitics with the
                 diodes off their nets: slew and capacitance repair with 10%
                 margins and no repeater weaker than sg13g2_buf_4; setup
-                (0.10 ns margin) and hold repair without pin swaps, with
+                (0.10 ns margin) and hold repair (0.05 ns margin, run
+                whenever hold is under it) without pin swaps, with
                 new nets timed at 0.21 fF per um of half perimeter, for up
                 to 3 rounds; a
                 buffer at each driver over its capacitance limit, clock
                 drivers excepted, with the diodes on and the slow
                 capacitance raised by 20%; no clock cell added; only new and
                 resized cells move, and only their nets are routed again, on
-                14 threads; up to four rounds of diodes; each macro diode
-                back on the net of the pin that it protects, and a diode
-                for a cell put at a macro output
+                14 threads; rounds of diodes while ``repair_antennas``
+                finds a net within 30% of the limit, up to four; each
+                macro diode back on the net of the pin that it protects,
+                and a diode for a cell put at a macro output
 finish          fill cells (no decap), the final database, DEF and GDS
 views           abstract LEF, netlist, SDC, and SPEF and Liberty for the slow
                 and the fast corner, each corner in a session of its own
@@ -652,8 +656,8 @@ takes it off its net for the repair with the other diodes, puts it back
 on the net of that pin, and adds a diode for a cell that it puts at a macro
 output. Both stages fail when a pin has no diode on its net, and write the
 list with each diode's distance from its pin
-(``reports/grt_macro_diodes.txt``, ``reports/eco_macro_diodes.txt`` in the
-build folder).
+(``reports/grt_macro_diodes.txt``, and ``reports/eco_macro_diodes.txt``
+for the ECO's last pass, in the build folder).
 
 The own check ``make antenna-strict`` (``scripts/antenna_strict.sh``) runs
 the kit's antenna deck on the GDS in a copy, written at run time, in which

@@ -78,6 +78,8 @@ export GRT_ANTENNA_MARGIN ?= 30
 export DRT_END_ITERATION ?= 64
 export DRT_ANTENNA_ROUNDS ?= 1
 export ECO_ANTENNA_ROUNDS ?= 4
+# Rounds after the ECO while check_antennas finds a net over the limit
+export FINAL_ANTENNA_ROUNDS ?= 4
 
 # ECO, extraction and fill
 # Margins (%) of the ECO's slew and capacitance repair, and the buffer
@@ -100,8 +102,9 @@ export ECO_WIRE_CAP ?= 0.21
 export ECO_ESTIMATE_ROUNDS ?= 3
 export FILL_CELLS ?= sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
-# Finish from the ECO's database; FINISH_FROM=7_2_detail_route leaves the ECO out
-export FINISH_FROM ?= 8_eco
+# Finish from the ECO's database after its last antenna rounds;
+# FINISH_FROM=7_2_detail_route leaves the ECO out
+export FINISH_FROM ?= 8_2_antennas
 
 # GDS
 PLATFORM_DIR := $(FLOW_HOME)/platforms/$(PLATFORM)
@@ -166,6 +169,10 @@ endef
 define eco_stage
 $(call eco_pass,1,7_2_detail_route,8_1_eco)
 $(call eco_pass,2,8_1_eco,8_eco)
+@$(STAGE) eco_antennas $(FLOW_BUILD)/8_2_antennas.odb \
+  "$(FLOW_BUILD)/8_eco.odb $(FLOW_DIR)/eco_antennas.tcl $(FLOW_DIR)/macro_diodes.tcl $(POST_COMMON)" \
+  "$(call settings,FINAL_ANTENNA_ROUNDS GRT_ANTENNA_MARGIN DRT_END_ITERATION MIN_ROUTING_LAYER MAX_ROUTING_LAYER) DRT_THREADS=$(DRT_THREADS)" \
+  $(DRT_OPENROAD) $(FLOW_DIR)/eco_antennas.tcl
 endef
 
 # Fill, write the final database and DEF, and stream the GDS with KLayout
