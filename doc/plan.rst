@@ -619,6 +619,8 @@ eco             two passes, the second on the first's database, so that
                 finds a net within 30% of the limit, up to four; each
                 macro diode back on the net of the pin that it protects,
                 and a diode for a cell put at a macro output
+eco antennas    rounds of diodes while ``check_antennas`` finds a net over
+                the limit, up to four
 finish          fill cells (no decap), the final database, DEF and GDS
 views           abstract LEF, netlist, SDC, and SPEF and Liberty for the slow
                 and the fast corner, each corner in a session of its own
@@ -663,3 +665,18 @@ The own check ``make antenna-strict`` (``scripts/antenna_strict.sh``) runs
 the kit's antenna deck on the GDS in a copy, written at run time, in which
 a diffusion counts only from the metal that joins it. It fails on any
 marker, and it runs beside the ``signoff`` command in ``make signoff``.
+
+``check_antennas`` also counts a driver's diffusion at every layer, where
+the strict deck counts it only from the metal that joins it. A standard-cell
+net whose driver joins it on a higher metal than a long run on a lower one
+can therefore pass the first and break the second: the reset net
+``u_outer_bank/net2094`` of build r16 read 198.2 on Metal4 by
+``check_antennas`` and 201.7 by the strict deck. The ECO's antenna rounds
+run while ``repair_antennas -ratio_margin 30`` gives a diode to some net,
+not only while ``check_antennas`` finds one over the limit, up to four
+rounds a pass. In build r17 this did not reach that net: the rounds gave
+256 diodes in the two passes, none to ``u_outer_bank/net2094``, and the
+strict deck still reads 201.7 there (``runs/antenna-macros.rst``). The stage
+``eco_antennas`` then runs further rounds while ``check_antennas`` finds a
+net over the limit, up to four, since a router round can leave one (build
+r17's second pass ended with one net at 251, into a macro's address pin).

@@ -1,5 +1,5 @@
-Antenna diodes at the macros: builds r15b and r16
-==================================================
+Antenna diodes at the macros: builds r15b, r16 and r17
+=======================================================
 
 The ``signoff`` command's antenna check runs ``check_antennas``, which sees
 a macro only through its LEF. The own check ``make antenna-strict``
@@ -87,3 +87,93 @@ antenna 1 of 1 by ``check_antennas``, routing 6 of 6), and these fail:
 Power at the workload 53.03 mW (r15: 53.00 mW). Of the own checks that
 follow the command, the chain flush passed (9 chains); the run was stopped
 before the others.
+
+Build r17: commits 4ca830b and 81e3c1e
+--------------------------------------
+
+r17 ran ``make gds`` in a clone at the path of r16's, in a copy of r16's
+build folder, so that every stage up to detailed routing, whose files are
+the same, was up to date and r16's routed database was its input. The two
+ECO passes ran at commit 4ca830b (flow/eco.tcl, flow/post.mk). After them,
+check_antennas read one net over the limit, ``u_middle_buffer/net9217``
+into ``u_middle_buffer/u_macro/A_ADDR[7]`` at 251 against 200; the stage
+``eco_antennas`` of commit 81e3c1e was added for it, and that stage and
+every later one ran at 81e3c1e, whose ECO files equal 4ca830b's. The
+views were committed at 4c3749b.
+
+- ECO pass 1 (on r16's routed database): before, setup -0.222 ns at slow
+  and hold +0.028 ns; after its repair, on its estimate of the new nets,
+  setup +0.103 ns and hold +0.051 ns (hold repaired, since it was under the
+  0.05 ns margin); 43 drivers buffered for capacitance, 87 cells added, 84
+  nets routed again; antenna rounds gave 118, 15 and 5 diodes on nets
+  within 30% of the limit, then found none.
+- ECO pass 2 (on pass 1's database, extracted): before, setup +0.017 ns
+  and hold +0.031 ns; after, setup +0.107 ns and hold +0.053 ns; 10
+  drivers buffered for capacitance, ``u_outer_bank/u_macro_2/u_macro/B_DOUT[11]``
+  among them (pass 1's wires beside it now extracted), 24 cells added, 23
+  nets routed again; antenna rounds gave 84, 21, 12 and 1 diodes, and the
+  fourth, the last allowed, left one net over the limit by
+  ``check_antennas`` (above).
+- eco_antennas: one round, 1 diode; then 0 nets over the limit by
+  ``check_antennas``. 1,969 pins need a macro diode and none is without
+  (16.8 um from the pin on average, 47.8 um at most).
+- Run times, alone on the machine: ECO pass 1 299 s of extraction and
+  5,150 s of repair and routing, pass 2 305 s and 6,793 s, eco_antennas
+  649 s. Each router round after an antenna repair took 9 to 20 minutes.
+
+``make antenna-strict`` on its ``final.gds`` (2,203 s on 8 threads, beside
+the views and the ``signoff`` command): the check fails, 78 markers on 18
+gates:
+
+================================  ================  ===========  =============
+gate centres (um), gates          first layer over  ratio there  highest ratio
+================================  ================  ===========  =============
+(1802.95, 711.17 to 712.98), 2    Metal3            240.1        240.1
+(1812.63, 732.42 to 734.23), 2    Metal2            219.4        225.1
+(526.62 to 535.55, y below), 6    Metal4            201.7        201.7
+(2007.58 to 2008.24, y below), 4  Metal4            200.3        200.3
+(1371.51, 386.58 to 388.22), 2    Metal4            200.2        200.2
+(2133.38, 424.52 to 426.07), 2    Metal4            200.2        200.2
+================================  ================  ===========  =============
+
+The six gates at 201.7 lie between y = 507.56 and 509.52 um, the four at
+200.3 between y = 292.02 and 293.62 um.
+The first four gates lie inside the middle buffer's macro
+``u_middle_buffer/u_macro``; the macro's nearest signal pins are
+``A_CLK`` and ``A_ADDR[3]``, and the gates were not traced to a net. Its
+address pins are where the ECO put hold buffers (5 in pass 1) and where
+``eco_antennas`` gave ``A_ADDR[7]`` a diode. The six gates at 201.7 are
+r16's, on the reset net ``u_outer_bank/net2094`` of
+``u_outer_bank/occupancy[92]``: ``check_antennas`` reads 198.2 there on
+Metal4 and the rounds at a 30% margin gave it no diode. The last eight lie
+in the standard-cell area, under the pair search's flip-flop
+``u_pair_search/inner_staged`` (its clone 5) and two of its gates
+(``_23406_``, ``_22717_``), and are new in r17.
+
+``signoff run signoff/blackcap_rms.toml --record`` at 4c3749b, with r16's
+rows still in ``signoff/pending``: by the time this was written 26 checks
+had passed (LVS 12 of 12 items, routing 6 of 6, antenna 1 of 1 by
+``check_antennas``, IR drop, power, equivalence, gate-level bench among
+them), and the DRC deck, the goals and the record had not finished.
+
+- electrical, 15 of 19 items: capacitance at slow and typical, modes func
+  and shift, fails on one pin, ``u_outer_bank/u_macro_1/u_macro/B_DOUT[1]``,
+  71.52 fF at slow and 64.56 fF at typical against 64 fF. The net drives
+  the ECO's capacitance buffer and its macro diode. In pass 2's extraction
+  its wire was 28.5 fF (nominal); sign-off's extraction adds 24.6 fF of
+  coupling to ``u_outer_bank/net8955`` and 17.0 fF to ``row_data[35]``,
+  nets that the router rounds after pass 2's capacitance check moved
+  beside it.
+- slack, 39 of 41 items: the two failures are r16's pending rows for setup
+  and hold, under which nothing fails now. Setup is +0.044 ns at slow
+  (func) and hold +0.044 ns at fast, which meets the hold goal of +0.010
+  ns; r16's -0.061 ns and -0.003 ns are gone, as are its two capacitance
+  pins (``u_outer_bank/u_macro_2/u_macro/B_DOUT[11]`` was buffered in
+  pass 2).
+
+The nine other own checks passed on r17, run after the ``signoff``
+command's timing: chain flush (9 chains), netlist latency (9 cycles on
+all 8 engines), four-state, scan capture, floorplan (placed utilization
+60.8%), cloned registers (132 registers, 449 copies), views with their
+parasitics, latency spread (0.698 ns at slow, limit 1.18 ns) and clock
+cells (3,613 on the clock nets before and after the ECO).

@@ -93,4 +93,7 @@ r15b   a8fbbfa      routed, ECO,    n/a          n/a           n/a         0    
 r16    5ef9859/     routed, ECO,    -0.061       n/a           -0.003      0         n/a    n/a          :doc:`antenna-macros`
        6f9adfc      sign-off in
                     part
+r17    4ca830b/     routed, ECO,    +0.044       0.0           +0.044      0         n/a    1.295        :doc:`antenna-macros`
+       81e3c1e/     sign-off in
+       4c3749b      part
 =====  ===========  ==============  ===========  ============  ==========  ========  =====  ===========  =====================================
